@@ -1,0 +1,442 @@
+..
+   ===========================================================================
+   specification.rst : Tideland-OFMT block specification
+   ===========================================================================
+
+=================================
+Tideland-OFMT block specification
+=================================
+
+1. Design
+=========
+
+Tideland-OFMT is the compressed-reference output formatter of a 4K video
+decoder. The decoder keeps its reference frames in DRAM as fixed-rate 4x4
+blocks of 8-bit samples, 64 coded bits per block. A fetch DMA returns them in
+tile order over a 128-bit AXI4-Stream port. The block decodes them, restores
+tile order, and hands raster lines of 16 samples per beat to the display
+engine.
+
+The block is one flat level named ``ofmt`` in ASAP7, with an 800 MHz main
+clock, about 48,000 placed cells and nine SRAM macros. Its units are listed in
+the following table, in data-flow order from west to east.
+
+=============== ============== ======== ==========================================
+Unit            Instance       Clock    Work
+=============== ============== ======== ==========================================
+Input port      ``u_in_skid``  clk_h    two-entry skid buffer at the west pins
+Dispatcher      ``u_dispatch`` clk_h    splits beats into blocks, reads context,
+                                        issues blocks to free engines
+Decode engines  ``u_engine``   clk      header cycle, then one bit plane a cycle
+Tile assembly   ``u_assembly`` clk      restores tile order, forms context words
+Reconstruction  ``u_recon``    clk_h    midpoint fill, 8-bit samples of a tile
+Row buffer      ``u_rowbuf``   clk_h    eight line macros in two banks
+Readout         ``u_readout``  clk_q    8:1 read mux, raster beats, output port
+Registers       ``u_regs``     clk_h    AXI4-Lite control and status
+Clocks, resets  ``u_clocks``,  clk      divider, clock muxes, reset control
+                ``u_resets``
+=============== ============== ======== ==========================================
+
+The number of decode engines is the top-level parameter ``ENGINES``, from 3
+to 6. Its value is fixed after the first synthesis (section 10).
+
+2. Coded block format
+=====================
+
+2.1 Samples and residuals
+-------------------------
+
+A block holds 16 samples ``v[i]``, ``i = 4*y + x`` for row ``y`` and column
+``x`` of the block, each 0 to 255. The coder works on the residual
+``d[i] = v[i] - 128``, held as a sign ``s[i]`` (1 for negative) and a
+magnitude ``m[i] = |d[i]|`` of 8 bit planes, plane 7 the most significant.
+
+The leading-zero count ``nz`` of a block is ``8 - L`` where ``L`` is the bit
+length of the largest magnitude in the block. A block with every magnitude 0
+has ``nz = 8``. The top plane is ``7 - nz``.
+
+2.2 Bit order
+-------------
+
+A coded block is a 64-bit word ``b[63:0]``. The decoder reads it from bit 0
+upward with a bit pointer ``p``. Multi-bit fields are read least significant
+bit first. Bits that the decoder does not read are padding, written as 0.
+
+2.3 Header
+----------
+
+The header gives ``nz`` against a predictor ``pred`` (section 2.5). Its codes
+are listed in the following table, with bits in reading order.
+
+============ ======== ==================================================
+Code         Length   Result
+============ ======== ==================================================
+``0``        1        ``nz = pred``
+``1 0 0``    3        ``nz = min(pred + 1, 8)``
+``1 0 1``    3        ``nz = max(pred - 1, 0)``
+``1 1 n``    6        ``nz = min(n, 8)``, ``n`` a 4-bit field
+============ ======== ==================================================
+
+The encoder uses the shortest code that gives the block's ``nz``. A decoder
+clamps the results as the table shows, so every 64-bit word decodes to a
+defined block.
+
+2.4 Bit planes
+--------------
+
+After the header the decoder keeps the pointer ``p`` and the count ``k`` of
+samples that are not yet significant, starting at 16. Plane ``q`` runs from
+the top plane downward. A plane is decoded only if ``q >= 0`` and
+``p + 17 + k <= 64``, which is the plane's longest possible length. Decoding
+stops at the first plane that fails the test, so the encoder and decoder stop
+at the same plane without any end code.
+
+A decoded plane is read in four parts:
+
+1. Flag: one bit, 1 when the plane makes at least one sample significant.
+2. Significance, only when the flag is 1: one bit for each sample not yet
+   significant, in ascending sample order. A 1 sets bit ``q`` of its
+   magnitude and makes the sample significant.
+3. Signs, only when the flag is 1: one bit for each sample made significant
+   in step 2, in ascending order.
+4. Refinement: one bit, bit ``q`` of the magnitude, for each sample that was
+   significant before this plane, in ascending order.
+
+With ``n`` samples made significant, the plane takes ``1 + k + n + (16 - k)``
+bits when the flag is 1 and ``1 + (16 - k)`` bits when it is 0. The decoder
+then adds that length to ``p`` and sets ``k = k - n``. A flag of 1 with no
+significance bit set is legal and gives ``n = 0``.
+
+The last decoded plane ``lp`` is the lowest plane decoded, or 15 when none
+was. A block with ``nz < 8`` always decodes its top plane, because the header
+is at most 6 bits long, so ``lp = 15`` exactly when ``nz = 8``. A block
+decodes at most eight planes, so an engine needs at most nine cycles for it.
+
+Note that the stop test uses the longest plane length, not the actual one.
+Padding bits would otherwise read as a plane with a 0 flag.
+
+2.5 Predictor and context
+-------------------------
+
+The predictor of a block comes from the block directly above it, one tile row
+up in the same block column.
+
+* In tile row 0 of a surface, ``pred = 4``.
+* In other tile rows, ``pred = 4`` when the block above has ``lp = 15``, and
+  ``pred`` is the ``nz`` of the block above otherwise.
+
+An all-zero block above says nothing about the magnitude of the block below
+it, as at the edge of a black bar, so the fixed value is used there.
+
+The context of a block column is its last block's ``nz`` and ``lp``. The
+context RAM holds four block columns (one tile column) in each 32-bit word,
+block ``j`` of the tile in bits ``8j+3:8j`` (``nz``) and ``8j+7:8j+4``
+(``lp``). Tile row 0 never reads the RAM, because the RAM holds no valid word
+at power-up or after the previous surface.
+
+2.6 Reconstruction
+------------------
+
+A significant sample is rebuilt from its decoded magnitude bits ``m`` as
+``m' = m + 2^(lp-1)`` when ``lp > 0``, and ``m' = m`` when ``lp = 0``. Its
+value is ``128 - m'`` when ``s = 1`` and ``128 + m'`` otherwise, clamped to 0
+to 255. A sample that is not significant after the last plane is rebuilt as
+128.
+
+The reference model in ``model/`` is the bit-exact definition of the coder.
+Where this section and the model differ, the model is wrong.
+
+3. Surfaces, tiles and raster order
+===================================
+
+A surface is ``W`` samples wide and ``H`` lines high, with ``W = 16 * Wt``
+(``Wt`` from 1 to 256) and ``H = 4 * Ht`` (``Ht`` from 1 to 1,024). A tile
+is 16x4 samples, four blocks side by side, block ``j`` covering columns
+``4j`` to ``4j+3`` of the tile. A tile row is ``Wt`` tiles.
+
+The fetch DMA sends each tile as two beats, blocks 0 and 1 in the first and
+blocks 2 and 3 in the second, the lower-numbered block in ``tdata[63:0]``.
+Tiles of a tile row come left to right, and tile rows top to bottom. A tile
+row is therefore ``2 * Wt`` beats and a surface ``2 * Wt * Ht`` beats.
+
+The output carries each tile row as four lines, top to bottom, each line as
+``Wt`` beats of 16 samples, left to right. Sample ``x`` of a beat is
+``pix_data[8x+7:8x]``.
+
+The width and height in use are taken from the WIDTH and HEIGHT registers
+when the surface's first beat (``s_axis_tuser`` = 1) is accepted. They stay
+with every tile row of that surface until its last output beat, so software
+can program the next surface's size while the previous one drains.
+
+4. Pipeline
+===========
+
+4.1 Normal operation
+--------------------
+
+The input skid buffer registers each beat. The dispatcher splits it into two
+blocks and, for tile rows after the first, reads the tile column's context
+word from the context RAM. It issues each block, with its predictor, to a
+free engine, in order of arrival, and holds at most one queued block per
+engine.
+
+An engine spends one cycle on the header and one cycle on each decoded plane.
+The plane recurrence (window at the bit pointer, count of newly significant
+samples, pointer update) closes in one clk cycle. Sign placement, magnitude
+update and truncation bookkeeping follow one cycle behind it. An engine is
+busy with a block for at most 9 clk cycles, the header cycle and up to eight
+plane cycles. It hands the result over in the following cycle, which may
+overlap the header cycle of its next block.
+
+Tile assembly collects the four blocks of each tile and releases tiles in
+arrival order. For each tile it forms the context word for the RAM and for
+the forward path.
+
+Reconstruction rebuilds the 64 samples of a tile and writes the tile, one
+128-bit word into each of the four line macros of the write bank, in one
+clk_h cycle, at the word address of its tile column. When a tile row is
+complete the bank passes to the readout, and the writer moves to the other
+bank when it is free.
+
+The readout reads the four lines of a full bank in turn, one word a clk_q
+cycle, through the 8:1 read mux, and drives the raster port. When the last
+line has been read the bank is free again.
+
+4.2 Context hazards
+-------------------
+
+A tile can be dispatched before the tile above it has written its context
+back. The dispatcher therefore keeps a scoreboard of tile columns. Every
+dispatched tile, tile row 0 and forwarded tiles included, marks its column
+with a tag. The mark clears only when the write-back of the newest tile
+dispatched to that column lands in the RAM. A tile whose column is marked
+takes its context from the forward path of tile assembly instead of the RAM,
+and its blocks wait until the tile above has formed its context word. The
+decoded output never depends on timing: it equals the reference model's for
+every surface width.
+
+4.3 Rates
+---------
+
+The output needs one block (16 samples) per clk_q cycle, 0.25 block per clk
+cycle. N engines at up to 9 cycles a block give N/9 blocks per clk cycle, so
+three engines give 1.33 times the need. The input delivers up to two blocks
+per clk_h cycle, four times the need, and is throttled by ``s_axis_tready``.
+A bank holds one tile row: at 3,840 samples it fills in 480 clk_h cycles and
+drains in 960 clk_q cycles, so the writer is never the limit in steady state.
+
+4.4 Row latency
+---------------
+
+From the last beat of a tile row to that row's first output beat, with a bank
+free and ``pix_ready`` high, takes at most 16 clk_q cycles (64 clk cycles),
+on every surface width. The budget below is the plan; the bench measures it.
+
+================================================ ===========
+Step                                             clk cycles
+================================================ ===========
+Input register, dispatch, context read           8
+Wait for an engine                               10
+Decode and hand-over                             10
+Assembly and crossing to clk_h                   6
+Reconstruction and row buffer write              6
+Bank handover to clk_q                           8
+Macro read, read mux, output register            12
+Margin                                           4
+================================================ ===========
+
+On a surface one tile wide the wait for an engine is replaced by the wait for
+the row above, whose context arrives over the forward path.
+
+5. Memories
+===========
+
+Nine macros are used, each behind a wrapper. The following table lists them.
+
+======================== ================== ======== ================================
+Instance                 Macro              Clock    Contents
+======================== ================== ======== ================================
+``u_ctx_ram``            fakeram7_256x32    clk_h    context of 1,024 block columns
+``u_rowbuf_b{b}_l{l}``   fakeram_256x128    clk_h    bank ``b``, line ``l`` of a tile
+                                                     row, 16 samples a word
+======================== ================== ======== ================================
+
+A row buffer macro is never read and written in the same cycle, because the
+writer and the readout never own the same bank. The readout issues each read
+on the clk_h edge midway through a clk_q cycle and holds ``ce_in`` and the
+address until the clk_q edge that captures ``rd_out``. The design never uses
+``rd_out`` later than the cycle after its read.
+
+The platform's simulation models of both macros OR a write into the old word,
+start unknown, and drive unknown data after an edge with ``ce_in`` low. Every
+simulation of this design therefore uses the behavioural models in ``sim/``,
+in which a write replaces the word and a read returns the old word. Both macro
+views are typical-only abstracts, so every timing and power figure that
+involves them is an estimate, derated by 10%.
+
+6. Clocks and modes
+===================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+========= ============================ ======== ====================================
+Clock     Defined at                   Period   Sinks
+========= ============================ ======== ====================================
+clk       port ``clk``                 1.25 ns  engines, assembly, divider
+clk_h     buffer after divider flop 0  2.50 ns  dispatcher, context RAM,
+                                                reconstruction, row buffer, registers
+clk_q     buffer after divider flop 1  5.00 ns  readout
+scan_clk  port ``scan_clk``            10.0 ns  every scan flop, in shift mode
+========= ============================ ======== ====================================
+
+The divider is two flops clocked by ``clk``, ``h`` and ``q``, with
+``h <= ~h`` and ``q <= q ^ ~h``. So clk_h rises on every second clk edge and
+clk_q on every second clk_h edge, each with 50% duty. Each domain's clock then
+passes a clock mux that selects ``scan_clk`` when ``test_mode`` is 1. The
+generated clocks are defined on the buffer cells after the divider flops. The
+divider is not scanned and no functional reset touches it, so a reset of one
+domain never stops another domain's clock.
+
+Paths between clk, clk_h and clk_q are synchronous and fully timed, with no
+false path, clock group or multicycle path among them. Logic in the clk
+domain learns the clk_h phase from a clk_h register, never from the divider
+output as data.
+
+6.2 Divider alignment
+---------------------
+
+The fetch DMA, fabric and display engine divide the same PLL branch. The SoC
+clock controller aligns all the dividers with one pulse on ``div_align``,
+synchronous to clk. The clk edge that samples ``div_align = 1`` loads
+``h = 1`` and ``q = 1``, so clk_h and clk_q both rise on that same edge and
+run free from there. ``div_align`` must be high for exactly one clk cycle, and
+reaches the divider flops with the budget given in the interface
+specification. Until the first pulse the phase is undefined, so the SoC pulses
+``div_align`` before it releases the resets.
+
+6.3 Modes
+---------
+
+The two modes are listed in the following table.
+
+======= =========== ========= ===================================================
+Mode    test_mode   scan_en   Clocks
+======= =========== ========= ===================================================
+func    0           0         clk, clk_h, clk_q
+shift   1           1         scan_clk alone, on all three trees; divider held
+======= =========== ========= ===================================================
+
+``test_mode`` holds the divider flops, so the divided inputs of the clk_h and
+clk_q muxes stay still in shift mode. ``test_mode`` is static. It changes only
+while clk and scan_clk are stopped low, and a reset of all three domains
+follows.
+
+7. Resets
+=========
+
+7.1 Reset inputs
+----------------
+
+Each domain has its own active-low reset pin, as listed in the following
+table. The pins are asynchronous to their clocks. Each is synchronized in its
+own domain for assertion as well as release, because every clock keeps
+running through a reset.
+
+=========== ======== ==================================================
+Pin         Domain   Resets
+=========== ======== ==================================================
+``rst_n``   clk      engines, tile assembly
+``rst_h_n`` clk_h    input port, dispatcher, context scoreboard,
+                     reconstruction, row buffer writer, registers
+``rst_q_n`` clk_q    readout, output port
+=========== ======== ==================================================
+
+Each reset must be held low for at least 8 clk_q cycles (40 ns). That covers
+the two-stage synchronizer of the slowest domain, the port block cycle, and
+the flush of every other domain.
+
+7.2 Sequence in a domain
+------------------------
+
+When a domain's synchronized reset asserts, the ready and valid outputs of its
+ports fall at the next edge of that domain's clock. The domain's logic enters
+reset one edge later. A transfer therefore completes only while the logic
+behind the port is live, and none completes at or after the edge where that
+logic is in reset.
+
+7.3 A reset of one domain alone
+-------------------------------
+
+A reset of any one domain aborts the surface in progress. The other domains
+see a registered copy of its reset state over ordinary synchronous crossings,
+flush their datapath and keep their configuration. Flushing clears every
+block, tile and bank in flight, the context scoreboard, and the surface
+state of the input. The control registers are reset by ``rst_h_n`` alone.
+
+No port accepts a transfer while the logic behind it is in reset or flushing.
+``s_axis_tready`` stays low while any of the three domains is in reset or
+flushing, and ``pix_valid`` stays low while the readout or the row buffer is.
+The control port depends on ``rst_h_n`` only.
+
+7.4 After release
+-----------------
+
+After the last domain leaves reset, the flush completes within 8 clk_q
+cycles. Input is then accepted again, and beats are dropped until the next
+beat with ``s_axis_tuser`` = 1. The control port accepts a transfer within 4
+clk_h cycles after ``rst_h_n`` rises, and an access offered in the first cycle
+after release completes normally, only later. An AXI4-Lite access outstanding
+when ``rst_h_n`` asserts gets no response, so the fabric resets its side of
+the control port with ``rst_h_n``.
+
+7.5 Test mode
+-------------
+
+Scan flops carry synchronous resets. In shift mode ``test_mode`` bypasses the
+reset synchronizers, so the reset pins reach the logic directly, and they are
+held high through a shift.
+
+8. Malformed input
+==================
+
+The block frames each surface by counting beats against the captured width
+and height, never by ``s_axis_tlast``. Each fault below sets its sticky bit in
+the ERROR register and is otherwise handled as the following table states.
+
+======================== ================= =======================================
+Fault                    ERROR bit         Handling
+======================== ================= =======================================
+``tlast`` = 1 before the EARLY_LAST        beat used as data, framing by count
+last beat of a tile row
+``tlast`` = 0 on the     MISSING_LAST      beat used as data, framing by count
+last beat of a tile row
+``tuser`` = 1 while a    USER_MID          beat used as data, ``tuser`` ignored
+surface is open
+a beat with ``tuser`` =  OUTSIDE           beat dropped
+0 while no surface is
+open
+======================== ================= =======================================
+
+A surface is open from its ``tuser`` beat until its last beat by count.
+Beats dropped after a reset, while the input waits for ``tuser``, are not
+flagged.
+
+9. Test
+=======
+
+Scan uses ASAP7 SDFH flops in eight chains, ``scan_in[c]`` to
+``scan_out[c]``, shifted by ``scan_clk`` with ``scan_en`` = 1 and
+``test_mode`` = 1. No chain crosses from one clock tree to another, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The divider flops and the reset synchronizers are left out of the chains.
+Clock gates are ICG cells with their test enable tied to ``scan_en``.
+
+10. Size
+========
+
+The engine count is set after the first synthesis to the value from 3 to 6
+whose placed cell count comes nearest 48,000. The counts behind the choice
+are recorded in the run records.
