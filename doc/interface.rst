@@ -183,15 +183,20 @@ Unlisted bits read 0. The defaults of WIDTH and HEIGHT give 3840x2160.
 Each reset pin must be held low for at least 8 clk_q cycles. The port
 behaviour through a reset is as follows.
 
-* When a domain's synchronized reset asserts, its ports' ready and valid
-  outputs fall at its next clock edge, one edge before its logic enters
-  reset. No transfer completes at or after the edge where the logic behind
-  the port is in reset.
-* ``s_axis_tready`` stays 0 while any domain is in reset or flushing.
-  ``pix_valid`` stays 0 while the clk_h or clk_q logic is in reset or
+* A reset pin is synchronized by two flops in its domain. Count the edges of
+  the domain's clock from the first one after the pin falls as E1, E2 and so
+  on. The domain's own ready and valid outputs are 0 after E3, and its logic
+  is in reset from E4. So a transfer can complete at E3 at the latest, while
+  the logic behind the port is still live, and none completes at E4 or later.
+  A pin that falls within a setup time of an edge may be seen one edge later.
+* Every other domain sees the reset within 3 edges of its own clock after the
+  domain in reset reaches E4, and its ready and valid outputs are 0 from then
+  on, until its flush ends.
+* ``s_axis_tready`` and ``pix_valid`` stay 0 while any domain is in reset or
   flushing.
-* After release, the input accepts beats within 8 clk_q cycles and drops them
-  until a beat with ``tuser`` = 1. That beat opens a new surface.
+* Within 8 clk_q cycles after the last reset pin rises, the input accepts
+  beats again, and drops them until a beat with ``tuser`` = 1. That beat opens
+  a new surface.
 * The control port accepts a transfer within 4 clk_h cycles after
   ``rst_h_n`` rises. An access outstanding when ``rst_h_n`` asserts gets no
   response. Resets of clk or clk_q alone leave the control port and the

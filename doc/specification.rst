@@ -377,9 +377,8 @@ block, tile and bank in flight, the context scoreboard, and the surface
 state of the input. The control registers are reset by ``rst_h_n`` alone.
 
 No port accepts a transfer while the logic behind it is in reset or flushing.
-``s_axis_tready`` stays low while any of the three domains is in reset or
-flushing, and ``pix_valid`` stays low while the readout or the row buffer is.
-The control port depends on ``rst_h_n`` only.
+``s_axis_tready`` and ``pix_valid`` stay low while any of the three domains
+is in reset or flushing. The control port depends on ``rst_h_n`` only.
 
 7.4 After release
 -----------------
