@@ -2,8 +2,8 @@
 // asap7_cells.v : behavioural models of the kit cells used in the RTL
 // ============================================================================
 
-// These stand in for the kit's own models, which use timing primitives that
-// Verilator and Icarus handle poorly. Only the cells named in rtl/cells are
+// These stand in for the kit's own models, whose timing primitives the
+// simulators here handle poorly. Only the cells named in rtl/cells are
 // modelled.
 
 module ICGx1_ASAP7_75t_R (
