@@ -23,7 +23,7 @@ edge. The SoC clock controller therefore drives ``div_align`` high for one
 clk cycle, synchronous to clk, to all dividers at once. The clk edge that
 samples the pulse is a rising edge of clk_h and of clk_q in every divider.
 ``div_align`` must meet an input delay of at most 0.50 ns and at least
-0.10 ns against the block's ``clk`` pin. The pulse must be given after
+0.10 ns, counted from the mean arrival of clk at the block's registers. The pulse must be given after
 power-up and before any reset is released, and again after any event that
 stops clk.
 
@@ -60,8 +60,8 @@ Ports           Clock      Input max    Output max     Counted from
 ``s_axis_*``    clk_h      1.00 ns      1.00 ns        mean clk_h arrival
 ``pix_*``       clk_q      2.75 ns      2.75 ns        mean clk_q arrival
 ``s_axil_*``    clk_h      1.25 ns      1.25 ns        mean clk_h arrival
-``div_align``   clk        0.50 ns      -              ``clk`` pin
-``scan_*``      scan_clk   2.00 ns      2.00 ns        ``scan_clk`` pin
+``div_align``   clk        0.50 ns      -              mean clk arrival
+``scan_*``      scan_clk   2.00 ns      2.00 ns        mean scan_clk arrival
 =============== ========== ============ ============== =====================
 
 5. Hand-off views

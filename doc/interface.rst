@@ -78,8 +78,9 @@ Ports           Clock      Input delay max  Output delay max  Partner
 =============== ========== ================ ================= ===========================
 
 Minimum delays are 0 ns, except ``div_align``, whose minimum input delay is
-0.10 ns. ``div_align`` is timed against the ``clk`` pin, not the mean
-arrival, because it is sampled by the divider flops next to that pin.
+0.10 ns. ``div_align`` counts from the mean arrival of clk at the block's
+registers, like the other ports. In shift mode every functional pin has an
+input and output delay of 2.00 ns against ``scan_clk``, the tester's budget.
 The reset pins are asynchronous, with the minimum length given below.
 
 3. Coded input (AXI4-Stream)

@@ -198,6 +198,7 @@ module ofmt_dispatch #(
   wire         push   = issue & ~frame_half;
 
   integer e;
+  integer slot;
 
   always @(posedge clk_h) begin
     for (e = 0; e < ENGINES; e = e + 1) begin
@@ -320,9 +321,9 @@ module ofmt_dispatch #(
       end
 
       // slots
-      for (e = 0; e < ENGINES; e = e + 1) begin
-        if (issue && ((engine_low == e[2:0]) || (engine_high == e[2:0]))) begin
-          slot_toggle[e] <= ~slot_toggle[e];
+      for (slot = 0; slot < ENGINES; slot = slot + 1) begin
+        if (issue && ((engine_low == slot[2:0]) || (engine_high == slot[2:0]))) begin
+          slot_toggle[slot] <= ~slot_toggle[slot];
         end
       end
       if (issue) begin
