@@ -21,27 +21,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_h_n", "active": "low", "sync": false},
-    {"port": "rst_q_n", "active": "low", "sync": false}
+    {
+      "port": "rst_h_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_q_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ofmt_tb",
-    "files": ["tb/ofmt_tb.sv"],
+    "files": [
+      "tb/ofmt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=narrow_wide",
+      "+test=malformed",
+      "+test=registers",
+      "+test=divider",
+      "+test=two_surfaces"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ofmt_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_output_samples_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
