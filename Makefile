@@ -1,0 +1,189 @@
+# ============================================================================
+# Makefile : implementation flow of the ofmt block
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+ENGINES      ?=
+FLOW_VARIANT ?= $(if $(ENGINES),engines$(ENGINES),base)
+
+export TMPDIR := /tmp
+
+WORK_HOME    := $(CURDIR)/build/flow
+RESULTS      := $(WORK_HOME)/results/asap7/ofmt/$(FLOW_VARIANT)
+REPORTS      := $(WORK_HOME)/reports/asap7/ofmt/$(FLOW_VARIANT)
+LOGS         := $(WORK_HOME)/logs/asap7/ofmt/$(FLOW_VARIANT)
+STAMPS       := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+OPENROAD     := openroad -no_init -threads $(NUM_CORES) -exit
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so it goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+                WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL          := $(or $(VERILOG_FILES),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+SDC          := $(or $(SDC_FILE),constraints/func.sdc)
+PLACED       := $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: synth floorplan global-place place cts route final ci-flow check-placed \
+        check-floorplan figures print-placed clean-flow FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the hash of its inputs changes: the previous
+# stage's database, the flow files it reads, its section of config.mk and the
+# command-line settings. The stamp is rewritten only when the hash differs,
+# so make sees it as new only then.
+
+config_section = awk '/^\# [A-Z]/ { keep = ($$0 == "\# $(1)") } keep' flow/config.mk
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(call config_section,Design); $(call config_section,$(2)); \
+	   echo "$(NUM_CORES) $(ENGINES) $(DONT_USE) $(FLOW_HOME) $(SDC_FILE) $(VERILOG_FILES)"; \
+	} | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Runs ORFS steps and forgets the stamp if they fail, so the stage runs again.
+define run_orfs
+	$(ORFS) $(1) || { rm -f $(STAMPS)/$(2); exit 1; }
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call write_stamp,$(RTL) $(SDC),Synthesis)
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	$(call write_stamp,$< flow/setup.tcl flow/rc.tcl flow/floorplan.tcl flow/scan.tcl \
+	  flow/macros.tcl flow/pdn.tcl flow/feed_points.tcl,Floorplan)
+
+$(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call write_stamp,$< flow/pins.tcl flow/place.tcl flow/scan.tcl,Placement)
+
+$(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call write_stamp,$< flow/connect.tcl,Placement)
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call write_stamp,$< flow/cts.tcl,Clock tree)
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call write_stamp,$< flow/route.tcl,Routing)
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call write_stamp,$<,Finishing)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(call run_orfs,do-yosys-canonicalize do-yosys do-1_synth,synth)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_orfs,do-floorplan,floorplan)
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
+	$(call run_orfs,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global_place)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/detail_place
+	$(call run_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,detail_place)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(call run_orfs,do-cts,cts)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(call run_orfs,do-route,route)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final
+	$(call run_orfs,do-finish,final)
+
+synth:        $(RESULTS)/1_synth.odb
+floorplan:    $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place:        $(RESULTS)/3_place.odb
+
+# The clock tree and routing scripts are not written yet, so these stages stop
+# before any work.
+cts:   STAGE_ODB := 4_cts.odb
+route: STAGE_ODB := 5_route.odb
+final: STAGE_ODB := 6_final.odb
+cts route final:
+	@for script in flow/cts.tcl flow/route.tcl; do \
+	  test -f $$script || { echo "$@: $$script is not written yet, the flow ends at placement"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory $(RESULTS)/$(STAGE_ODB)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# CI runs the flow through global placement and holds the placed database to
+# its constraints and floorplan. Both checks run even when the first fails,
+# and the last line gives the verdict.
+ci-flow:
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory global-place || failed="flow"; \
+	if [ -z "$$failed" ]; then \
+	  $(MAKE) --no-print-directory check-placed ODB=$(PLACED) || failed="check-placed"; \
+	  $(MAKE) --no-print-directory check-floorplan ODB=$(PLACED) || failed="$$failed check-floorplan"; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then \
+	  echo "ci-flow: FAIL ($$failed) after $$seconds s"; exit 1; \
+	fi; \
+	echo "ci-flow: PASS, $(PLACED) after $$seconds s"
+
+ODB           ?= $(PLACED)
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+MODE_SDCS     ?= constraints/func.sdc constraints/shift.sdc
+ORFS_VAR       = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+CHECK_ENV      = ODB=$(ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) LIBS="$(call ORFS_VAR,SLOW_LIB_FILES)" \
+                 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORTS_DIR=$(REPORTS)
+
+# The checks build the flow's own databases first, and take others as given.
+CHECK_INPUTS   = $(filter $(PLACED) $(RESULTS)/2_floorplan.odb,$(ODB) $(FLOORPLAN_ODB))
+
+check-placed: $(CHECK_INPUTS)
+	@mkdir -p $(REPORTS)
+	@status=0; for sdc in $(MODE_SDCS); do \
+	  $(CHECK_ENV) SDC=$$sdc $(OPENROAD) flow/check_placed.tcl \
+	    > $(REPORTS)/check_placed_$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  grep -E '^(FAIL|note|check_placed|Error|\[ERROR)' $(REPORTS)/check_placed_$$(basename $$sdc .sdc).log || true; \
+	done; exit $$status
+
+check-floorplan: $(CHECK_INPUTS)
+	@mkdir -p $(REPORTS)
+	@$(CHECK_ENV) SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(REPORTS)/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(FAIL|check_floorplan|Error|\[ERROR)' $(REPORTS)/check_floorplan.log || true; \
+	exit $${status:-0}
+
+# Cell counts, slack by clock and a picture, for the run records. The picture
+# needs no display: the GUI renders off screen.
+FIGURES := $(WORK_HOME)/figures
+
+figures:
+	@mkdir -p $(REPORTS) $(FIGURES) && mkdir -p -m 700 $(WORK_HOME)/runtime
+	$(CHECK_ENV) SDC=constraints/func.sdc $(OPENROAD) flow/figures.tcl > $(REPORTS)/figures.log 2>&1 \
+	  || { tail -20 $(REPORTS)/figures.log; exit 1; }
+	@grep '^figures' $(REPORTS)/figures.log
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(WORK_HOME)/runtime ODB=$(ODB) \
+	  IMAGE=$(FIGURES)/$(FLOW_VARIANT)_$(basename $(notdir $(ODB))).png $(OPENROAD) flow/image.tcl
+
+print-placed:
+	@echo $(PLACED)
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+FORCE:

@@ -1,0 +1,106 @@
+# ============================================================================
+# config.mk : OpenROAD flow settings of the ofmt block
+# ============================================================================
+
+# The root Makefile hashes each section below for the stage of the same name,
+# so a setting belongs in the section of the first stage that reads it.
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME      = ofmt
+export DESIGN_NICKNAME  = ofmt
+export PLATFORM         = asap7
+
+PROJECT_DIR            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR         = $(PROJECT_DIR)/flow
+
+DESIGN_FIELD            = $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json')).get('$(1)', [])))")
+export VERILOG_FILES   := $(addprefix $(PROJECT_DIR)/,$(call DESIGN_FIELD,files))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+export MACRO_NAMES     := $(call DESIGN_FIELD,macros)
+
+export ADDITIONAL_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# Vt flavours, the first gives the flops and clock buffers
+export ASAP7_USE_VT     = LVT RVT SLVT
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export CORNER                 = WC
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_REPEATABLE_BUILD = 1
+export VERILOG_TOP_PARAMS     = $(if $(ENGINES),ENGINES $(ENGINES))
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core size and macro row, read by floorplan.tcl, macros.tcl and the
+# floorplan check
+export CORE_UTILIZATION_TARGET    = 53
+export CORE_ASPECT_BAND           = 1.0 1.3
+export CORE_EDGE_MARGIN           = 2.16
+export MACRO_CHANNEL              = 9
+export MACRO_HALO                 = 2
+export SIDE_BAND_MIN              = 16
+export CHANNEL_DENSITY            = 0.3
+export FLOORPLAN_UTILIZATION_BAND = 52 54
+export PLACED_UTILIZATION_BAND    = 50 58
+
+export PRE_FLOORPLAN_TCL          = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL        = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X          = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y          = $(MACRO_HALO)
+
+# Power grid. The chip's bumps are assumed at FEED_POINT_PITCH on each rail,
+# which is also the M9 strap pitch.
+export PDN_TCL                    = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL               = $(FLOW_DIR)/feed_points.tcl
+export FEED_POINT_PITCH           = 40
+
+export MIN_ROUTING_LAYER          = M2
+export MAX_ROUTING_LAYER          = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL    = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+export POST_RESIZE_TCL         = $(FLOW_DIR)/connect.tcl
+export IO_PLACER_H             = M4
+export IO_PLACER_V             = M5
+export SCAN_CHAINS             = 8
+
+export PLACE_DENSITY           = 0.55
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN       = 0.02
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
