@@ -183,6 +183,17 @@ figures:
 print-placed:
 	@echo $(PLACED)
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The test command of the repository: model, cases, four-state simulation,
+# the function checks of sign-off, the flow to global placement, early
+# sign-off of the placed database and the floorplan targets.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 
