@@ -1,0 +1,46 @@
+..
+   ===========================================================================
+   index.rst : table of implementation and sign-off runs
+   ===========================================================================
+
+========================
+Tideland-OFMT run record
+========================
+
+1. Flow runs
+============
+
+Every flow run that decided something is listed in the following table, with
+its record. Slack is at SS in mode func, in ps, worst over the three clocks
+unless noted, and hold is the worst at FF. Overflow is the global-route
+overflow, or the placement overflow before routing. A dash marks a figure
+that the stage does not give.
+
+======= ======== ================== ======== ====== ====== ========== ===== ========== ========
+Run     Commit   Stage reached      WNS      TNS    Hold   Overflow   DRC   Area um2   Cells
+======= ======== ================== ======== ====== ====== ========== ===== ========== ========
+R01     3f42b58  synthesis          \-       \-     \-     \-         \-    \-         41,769
+P01     6ab1fbd  legalized place    +160     0      \-     0.099      \-    5,209      39,724
+======= ======== ================== ======== ====== ====== ========== ===== ========== ========
+
+2. Sign-off runs
+================
+
+The runs of the sign-off command are listed in the following table.
+
+======= ======== ========================== ==========================================
+Run     Commit   Checks                     Result
+======= ======== ========================== ==========================================
+S01     1e92705  lock, design, bench        PASS; 16,000 samples per 1,000 clk_q
+                                            cycles, row latency 10 clk_q cycles
+S02     1e92705  coverage, mutants          coverage PASS; mutants ERROR, the bench
+                                            failed with no mutant on (record M01)
+======= ======== ========================== ==========================================
+
+3. Own checks
+=============
+
+The four-state simulation (``scripts/sim_fourstate.sh``) passed at commit
+3f42b58, with every control output known in the 200 clk cycles after reset.
+Run once with the ``div_align`` pulse removed from its stimulus, it failed on
+all 200 cycles, because the divider then never leaves the unknown state.
