@@ -439,3 +439,118 @@ Clock gates are ICG cells with their test enable tied to ``scan_en``.
 The engine count is set after the first synthesis to the value from 3 to 6
 whose placed cell count comes nearest 48,000. The counts behind the choice
 are recorded in the run records.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The row buffer sets the width. Its eight macros stand in one row, each
+16.72 um wide and 84 um tall, with a 9 um channel inside each pair, so the
+row is 8 x 16.72 + 4 x 9 = 169.76 um wide. A side band of at least 16 um on
+each edge keeps the rows beside the macros long enough for taps, which gives
+a core at least 201.76 um wide, rounded up to 202.176 um on the site and M5
+track grid.
+
+The height follows from the starting utilization of 53%. The scan-swapped
+cells of the first synthesis take 5,341 um2 and the macros 11,587 um2, so the
+core needs about 31,940 um2, or about 158 um at that width. The height is a
+whole number of rows, 8k + 4, so that the macros flipped flush against the
+north edge put their M4 pins on tracks. 588 rows (158.760 um) come nearest,
+with a starting utilization of 52.74% and an aspect ratio of 1.273. The
+outline is listed in the following table.
+
+=================== ==================================
+Item                Value
+=================== ==================================
+Core                202.176 x 158.760 um
+Die                 206.496 x 163.080 um
+Macro area          11,587 um2
+South band          74.76 um tall, below the macro row
+Side bands          16.21 um each
+=================== ==================================
+
+11.2 Macros
+-----------
+
+The row buffer macros sit flush with the north edge of the core and centred.
+Each line ``l`` forms a pair: bank 0 with its pins facing east (R180) and
+bank 1 with its pins facing west (MX), around a 9 um channel. Both
+orientations put the address and control pins at the south end. The pairs
+abut at their pinless edges, so the four channels carry only the write bus,
+the read data and the macro interface cells of their own line. Soft placement
+blockages keep general logic out of the channels, and a 2 um keep-out
+surrounds each macro.
+
+The context RAM stands upright against the west edge of the core in the
+south band (MY), below the input pins, with its pins facing east to the
+dispatcher. The 42 um width of the macro turned south would not fit the west
+band.
+
+11.3 Logic and pins
+-------------------
+
+Data flows west to east. The input pins, input skid buffer and dispatcher lie
+in the west of the south band. The engines lie side by side in the south
+band, with tile assembly at its centre and reconstruction above it at the
+south edge of the macro row. The readout, the last read mux stage and the
+output registers lie in the east. The pins are placed by side as the
+interface specification lists them, with ``clk`` at the centre of the south
+edge and the divider and clock muxes within 10 um of it.
+
+Signals route on M1 to M7. M8 and M9 carry the chip's grid.
+
+12. Clock tree plan
+===================
+
+The clock budgets below hold at SS and FF in mode func.
+
+=============================================== ======= =======
+Item                                            Limit   Plan
+=============================================== ======= =======
+clk insertion delay, pin to sink                350 ps  300 ps
+clk_h, clk_q insertion delay through divider    420 ps  330 ps
+Skew within a domain, macro clock pins counted  80 ps   40 ps
+Divided edge against coincident clk edge        80 ps   +30 ps
+=============================================== ======= =======
+
+The divider flops, their buffers and the three clock muxes sit beside the
+``clk`` pin. The clk tree carries about 30 ps more than the divided trees
+ahead of their muxes, so that the sinks of all three domains align. The trees
+use the M5 and M6 clock RC and strong buffers, with double width and double
+spacing on the trunks. The row buffer clock pins hang on the clk_h register
+tree, at most 30 ps early, which helps the macro input hold and the read path
+while the domain stays within 80 ps.
+
+Insertion delay, skew with the macro clock pins, and the edge alignment at
+the crossing registers are measured on the routed layout at every corner and
+mode by the project's own clock report, because the sign-off command counts
+the registers of one level only.
+
+13. Power grid
+==============
+
+The grid has M1 and M2 rails along the rows, M5 straps over the standard
+cells and over each macro (joining the macros' M4 supply pins), M6 and M7
+straps, and M8 and M9 straps that meet the chip's grid. The straps are listed
+in the following table.
+
+======== ========== ========= ==========================================
+Layer    Width um   Pitch um  Role
+======== ========== ========= ==========================================
+M1, M2   0.018      row       rails
+M5       0.120      5.40      straps over the cells
+M5       0.120      2.70      straps over each macro
+M6       0.288      5.40      straps
+M7       0.544      10.80     straps
+M8       1.6        20        chip grid
+M9       1.6        40        chip grid, block supply pins
+======== ========== ========= ==========================================
+
+Static IR drop is analysed with feed points that stand in for the chip's
+bumps. They are assumed on M9 at a 40 um pitch on each rail, with the VDD and
+VSS straps 20 um apart. Each 256x128 macro is taken as active at 1.5 mW and
+the 256x32 macro at 0.4 mW, on top of the cells' power in the sustained
+workload. The limit is 3% of the supply per rail for this block. A chip that
+adds its own drop above the block must share the 3% between the levels.

@@ -8,7 +8,13 @@
 
 read_db $::env(ODB)
 file mkdir [file dirname $::env(IMAGE)]
-save_image -resolution 0.15 \
+
+# Microns per pixel; 0.15 shows single cells, 0.35 suits the README
+set resolution 0.15
+if { [info exists ::env(IMAGE_RESOLUTION)] } {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/* false} \
   -display_option {Layers/* false} \
   -display_option {Instances/Physical/* false} \
