@@ -300,10 +300,16 @@ generated clocks are defined on the buffer cells after the divider flops. The
 divider is not scanned and no functional reset touches it, so a reset of one
 domain never stops another domain's clock.
 
-Paths between clk, clk_h and clk_q are synchronous and fully timed, with no
-false path, clock group or multicycle path among them. Logic in the clk
-domain learns the clk_h phase from a clk_h register, never from the divider
-output as data.
+Paths between clk, clk_h and clk_q are synchronous and fully timed as
+single-cycle paths, with no false path, clock group or multicycle path among
+them. Every clk_h edge falls on a clk edge and every clk_q edge on a clk_h
+edge, and no register pair between two of these clocks launches and captures
+on such a coincident edge. The faster clock changes the signals that it sends
+to the slower one only on its mid edges, which fall between two edges of the
+slower clock, and samples the signals that it receives only on mid edges too.
+The faster domain learns the phase of the slower clock by copying a toggle
+register of that clock on every edge, never from the divider output as data.
+This costs at most one cycle of the faster clock on each crossing.
 
 6.2 Divider alignment
 ---------------------

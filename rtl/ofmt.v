@@ -67,6 +67,8 @@ module ofmt #(
   wire stream_hold_q;
   wire ctrl_hold_h;
   wire ctrl_reset_h;
+  wire mid_edge_c;
+  wire mid_edge_h;
 
   ofmt_clocks u_clocks (
     .clk       (clk),
@@ -92,7 +94,9 @@ module ofmt #(
     .stream_hold_h (stream_hold_h),
     .stream_hold_q (stream_hold_q),
     .ctrl_hold_h   (ctrl_hold_h),
-    .ctrl_reset_h  (ctrl_reset_h)
+    .ctrl_reset_h  (ctrl_reset_h),
+    .mid_edge_c    (mid_edge_c),
+    .mid_edge_h    (mid_edge_h)
   );
 
   assign scan_out = 8'd0;
@@ -185,7 +189,6 @@ module ofmt #(
   wire [4*ENGINES-1:0]    slot_pred;
   wire [ENGINES-1:0]      slot_toggle;
   wire [ENGINES-1:0]      taken_toggle;
-  wire                    phase_toggle;
   wire                    tile_toggle;
   wire                    tile_ack_toggle;
   wire [31:0]             tile_context;
@@ -256,6 +259,7 @@ module ofmt #(
         .clk          (clk_core),
         .scan_en      (scan_en),
         .flush        (flush_c),
+        .mid_edge     (mid_edge_c),
         .slot_word    (slot_word[64*i +: 64]),
         .slot_pred    (slot_pred[4*i +: 4]),
         .slot_toggle  (slot_toggle[i]),
@@ -298,7 +302,7 @@ module ofmt #(
     .engine_sign      (engine_sign),
     .engine_nz        (engine_nz),
     .engine_lp        (engine_lp),
-    .phase_toggle     (phase_toggle),
+    .mid_edge         (mid_edge_c),
     .tile_toggle      (tile_toggle),
     .tile_ack_toggle  (tile_ack_toggle),
     .tile_magnitude   (tile_magnitude),
@@ -310,7 +314,6 @@ module ofmt #(
   ofmt_recon u_recon (
     .clk_h          (clk_h),
     .flush          (flush_h),
-    .phase_toggle   (phase_toggle),
     .tile_toggle    (tile_toggle),
     .ack_toggle     (tile_ack_toggle),
     .tile_magnitude (tile_magnitude),
@@ -357,6 +360,7 @@ module ofmt #(
     .clk_q          (clk_q),
     .flush_h        (flush_h),
     .flush_q        (flush_q),
+    .mid_edge       (mid_edge_h),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_data      (tile_data),
@@ -381,6 +385,7 @@ module ofmt #(
     .clk_q          (clk_q),
     .clk_h          (clk_h),
     .flush_q        (flush_q),
+    .mid_edge       (mid_edge_h),
     .bank_full      (bank_full),
     .bank_width_m1  (bank_width_m1),
     .bank_first_row (bank_first_row),

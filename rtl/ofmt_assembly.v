@@ -16,8 +16,8 @@ module ofmt_assembly #(
   input  wire [4*ENGINES-1:0]     engine_nz,
   input  wire [4*ENGINES-1:0]     engine_lp,
 
-  // clk_h phase, from a register that toggles on every clk_h edge
-  input  wire                     phase_toggle,
+  // high on clk edges midway through a clk_h cycle
+  input  wire                     mid_edge,
 
   // finished tile, held until reconstruction acknowledges it
   output reg                      tile_toggle,
@@ -35,17 +35,18 @@ module ofmt_assembly #(
   reg  [1:0]   lane;
   reg  [15:0]  tile_nz;
   reg          tile_complete;
-  reg          phase_seen;
+  reg          ack_held;
 
   // --------------------------------------------------------------------------
   // Crossing to clk_h
   // --------------------------------------------------------------------------
 
-  // The phase copies differ in the clk cycle that ends between two clk_h
-  // edges. The tile toggle flips only at such an edge, after the tile
-  // registers are written, so every clk_h register sees toggle and data
-  // change together one full clk cycle before its edge.
-  wire         phase_odd = phase_toggle ^ phase_seen;
+  // The tile toggle flips only on a mid edge, after the tile registers are
+  // written, so every clk_h register sees toggle and data change together
+  // one full clk cycle before its edge. The acknowledge is read live on mid
+  // edges only. On the other edges the copy from the last mid edge is the
+  // value that the acknowledge held before the edge.
+  wire         ack_now = mid_edge ? tile_ack_toggle : ack_held;
 
   // --------------------------------------------------------------------------
   // Retire
@@ -54,7 +55,7 @@ module ofmt_assembly #(
   // Blocks go to the engines in turn, so they come back in the same turn.
   // The tile registers stay closed while reconstruction has not yet taken
   // the previous tile.
-  wire         tile_pending = tile_toggle ^ tile_ack_toggle;
+  wire         tile_pending = tile_toggle ^ ack_now;
   wire [7:0]   done_all     = {{(8 - ENGINES){1'b0}}, engine_done};
   wire         take         = done_all[retire] & ~tile_pending & ~tile_complete;
   wire         tile_last    = take & (lane == 2'd3);
@@ -78,12 +79,19 @@ module ofmt_assembly #(
   // Tile registers
   // --------------------------------------------------------------------------
 
+  // Each lane is written under a constant index. A write at a variable
+  // offset becomes a shift with a negative offset in the netlist that Yosys
+  // writes, and Verilator reads that part-select wrongly.
+  integer part;
+
   always @(posedge clk) begin
-    if (take) begin
-      tile_magnitude[128*lane +: 128] <= block_magnitude;
-      tile_sign[16*lane +: 16]        <= block_sign;
-      tile_nz[4*lane +: 4]            <= block_nz;
-      tile_lp[4*lane +: 4]            <= block_lp;
+    for (part = 0; part < 4; part = part + 1) begin
+      if (take && (lane == part[1:0])) begin
+        tile_magnitude[128*part +: 128] <= block_magnitude;
+        tile_sign[16*part +: 16]        <= block_sign;
+        tile_nz[4*part +: 4]            <= block_nz;
+        tile_lp[4*part +: 4]            <= block_lp;
+      end
     end
   end
 
@@ -97,7 +105,9 @@ module ofmt_assembly #(
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    phase_seen <= phase_toggle;
+    if (mid_edge) begin
+      ack_held <= tile_ack_toggle;
+    end
   end
 
   always @(posedge clk) begin
@@ -111,8 +121,8 @@ module ofmt_assembly #(
         retire <= retire_next;
         lane   <= lane + 2'd1;
       end
-      tile_complete <= tile_ready & ~phase_odd;
-      if (tile_ready & phase_odd) begin
+      tile_complete <= tile_ready & ~mid_edge;
+      if (tile_ready & mid_edge) begin
         tile_toggle <= ~tile_toggle;
       end
     end

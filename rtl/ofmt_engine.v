@@ -6,6 +6,7 @@ module ofmt_engine (
   input  wire          clk,
   input  wire          scan_en,
   input  wire          flush,
+  input  wire          mid_edge,
 
   input  wire [63:0]   slot_word,
   input  wire [3:0]    slot_pred,
@@ -158,8 +159,11 @@ module ofmt_engine (
   wire         fits_skip    = pointer <= 7'd30;
   wire         loop_more    = (plane != 3'd0) & (flag ? fits_set : fits_skip);
 
+  // A slot is loaded only on a clk edge midway through a clk_h cycle, so
+  // the slot is read and taken_toggle flips a whole clk cycle away from the
+  // clk_h edges on which the dispatcher writes and reads them.
   wire         loop_end     = loop_valid & ~loop_more;
-  wire         load         = request & ~header_valid & (~loop_valid | loop_end) & ~stall;
+  wire         load         = request & mid_edge & ~header_valid & (~loop_valid | loop_end) & ~stall;
 
   // --------------------------------------------------------------------------
   // Plane update

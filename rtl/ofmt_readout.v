@@ -6,6 +6,7 @@ module ofmt_readout (
   input  wire           clk_q,
   input  wire           clk_h,
   input  wire           flush_q,
+  input  wire           mid_edge,
   // Row buffer. Bank b is bit b of the bank vectors, and line l of bank b is
   // word 4*b+l of read_data and bit 4*b+l of read_enable. bank_release is
   // high for one clk_q cycle as a bank's last word leaves the read stage.
@@ -105,7 +106,7 @@ module ofmt_readout (
 
   // The macro takes the read on the clk_h edge midway through this clk_q
   // cycle. Select and address hold until the beat register below has
-  // captured rd_out, so a stalled word is read again on every clk_h edge and
+  // captured rd_out, so a stalled word is read again on every mid edge and
   // stays valid at the capture.
   always @(posedge clk_q) begin
     if (flush_q) begin
@@ -210,12 +211,15 @@ module ofmt_readout (
 
   assign read_busy = read_busy_reg;
 
-  // clk_h sees the toggle one clk_h cycle after it flips, which makes a pulse
-  // of exactly one clk_h cycle. The flush clears the toggle, and the pulse
-  // that would follow is masked because flush_q is still high then.
+  // clk_h reads the toggle on mid edges only, one clk_h cycle after it
+  // flips, which makes a pulse of exactly one clk_h cycle. The flush clears
+  // the toggle, and the pulse that would follow is masked because flush_q is
+  // still high then.
   always @(posedge clk_h) begin
-    done_seen_h      <= done_toggle;
-    surface_done_reg <= (done_toggle ^ done_seen_h) & ~flush_q;
+    if (mid_edge) begin
+      done_seen_h <= done_toggle;
+    end
+    surface_done_reg <= mid_edge & (done_toggle ^ done_seen_h) & ~flush_q;
   end
 
   assign surface_done_h = surface_done_reg;

@@ -6,9 +6,6 @@ module ofmt_recon (
   input  wire          clk_h,
   input  wire          flush,
 
-  // clk_h phase for the assembly crossing
-  output reg           phase_toggle,
-
   // finished tile from assembly
   input  wire          tile_toggle,
   output reg           ack_toggle,
@@ -127,12 +124,10 @@ module ofmt_recon (
 
   always @(posedge clk_h) begin
     if (flush) begin
-      phase_toggle <= 1'b0;
-      ack_toggle   <= 1'b0;
-      hold_valid   <= 1'b0;
-      tile_valid   <= 1'b0;
+      ack_toggle <= 1'b0;
+      hold_valid <= 1'b0;
+      tile_valid <= 1'b0;
     end else begin
-      phase_toggle <= ~phase_toggle;
       if (capture) begin
         ack_toggle <= ~ack_toggle;
       end

@@ -7,6 +7,7 @@ module ofmt_rowbuf (
   input  wire           clk_q,
   input  wire           flush_h,
   input  wire           flush_q,
+  input  wire           mid_edge,
   // Tile write
   input  wire           tile_valid,
   output wire           tile_ready,
@@ -35,6 +36,9 @@ module ofmt_rowbuf (
   reg          row_open;
   reg  [1:0]   bank_filled;
   reg  [1:0]   bank_drained;
+  reg  [1:0]   fill_wait;
+  reg  [1:0]   drained_held;
+  reg          read_busy_held;
   reg  [1:0]   write_enable;
   reg  [7:0]   write_address;
   reg  [511:0] write_tile;
@@ -46,6 +50,11 @@ module ofmt_rowbuf (
   wire         tile_fire;
   wire         row_done;
   wire         next_write_bank;
+  wire [1:0]   row_bank;
+  wire [1:0]   drained_now;
+  wire [1:0]   bank_full_h;
+  wire         read_busy_now;
+  wire [7:0]   read_slot;
   wire [3:0]   enable_b0;
   wire [3:0]   enable_b1;
   wire [7:0]   address_b0;
@@ -59,6 +68,21 @@ module ofmt_rowbuf (
   // its drain toggle (clk_q). Each side flips only its own toggle, so the
   // crossing carries levels and no pulse can be lost.
   assign bank_full = bank_filled ^ bank_drained;
+
+  // The writer flips a fill toggle on mid edges only. A row that ends on a
+  // clk_q edge waits one clk_h cycle in fill_wait, and the writer counts
+  // that bank as full meanwhile. The drain toggles are read live on mid
+  // edges only. On the other edges the copy from the last mid edge is the
+  // value that they held before the edge.
+  assign drained_now = mid_edge ? bank_drained : drained_held;
+  assign bank_full_h = (bank_filled ^ drained_now) | fill_wait;
+
+  always @(posedge clk_h) begin
+    if (mid_edge) begin
+      drained_held   <= bank_drained;
+      read_busy_held <= read_busy;
+    end
+  end
 
   always @(posedge clk_q) begin
     if (flush_q) begin
@@ -75,6 +99,7 @@ module ofmt_rowbuf (
   assign tile_fire       = tile_valid & tile_ready_reg;
   assign row_done        = tile_fire & tile_row_end;
   assign next_write_bank = write_bank ^ row_done;
+  assign row_bank        = {row_done & write_bank, row_done & ~write_bank};
 
   always @(posedge clk_h) begin
     if (flush_h) begin
@@ -82,15 +107,17 @@ module ofmt_rowbuf (
       tile_ready_reg <= 1'b0;
       row_open       <= 1'b0;
       bank_filled    <= 2'b00;
+      fill_wait      <= 2'b00;
       write_enable   <= 2'b00;
     end else begin
       write_bank      <= next_write_bank;
-      tile_ready_reg  <= ~bank_full[next_write_bank];
+      tile_ready_reg  <= ~bank_full_h[next_write_bank];
       row_open        <= (row_open | tile_fire) & ~row_done;
       write_enable[0] <= tile_fire & ~write_bank;
       write_enable[1] <= tile_fire & write_bank;
-      if (row_done) begin
-        bank_filled[write_bank] <= ~bank_filled[write_bank];
+      fill_wait       <= mid_edge ? 2'b00 : (fill_wait | row_bank);
+      if (mid_edge) begin
+        bank_filled <= bank_filled ^ (fill_wait | row_bank);
       end
     end
   end
@@ -131,9 +158,12 @@ module ofmt_rowbuf (
   // --------------------------------------------------------------------------
 
   // The writer and the readout never own the same bank, so a macro sees
-  // either a write or a read in any cycle, never both.
-  assign enable_b0  = {4{write_enable[0]}} | read_enable[3:0];
-  assign enable_b1  = {4{write_enable[1]}} | read_enable[7:4];
+  // either a write or a read in any cycle, never both. Reads are enabled on
+  // mid edges only, so no macro takes a read on the clk_q edge where the
+  // readout moves its select and address.
+  assign read_slot  = read_enable & {8{mid_edge}};
+  assign enable_b0  = {4{write_enable[0]}} | read_slot[3:0];
+  assign enable_b1  = {4{write_enable[1]}} | read_slot[7:4];
   assign address_b0 = write_enable[0] ? write_address : read_address;
   assign address_b1 = write_enable[1] ? write_address : read_address;
 
@@ -213,11 +243,13 @@ module ofmt_rowbuf (
   // Status
   // --------------------------------------------------------------------------
 
+  assign read_busy_now = mid_edge ? read_busy : read_busy_held;
+
   always @(posedge clk_h) begin
     if (flush_h) begin
       back_busy_reg <= 1'b0;
     end else begin
-      back_busy_reg <= (|bank_full) | row_open | (|write_enable) | read_busy;
+      back_busy_reg <= (|bank_full_h) | row_open | (|write_enable) | read_busy_now;
     end
   end
 
