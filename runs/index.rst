@@ -35,6 +35,8 @@ S01     1e92705  lock, design, bench        PASS; 16,000 samples per 1,000 clk_q
                                             cycles, row latency 10 clk_q cycles
 S02     1e92705  coverage, mutants          coverage PASS; mutants ERROR, the bench
                                             failed with no mutant on (record M01)
+S03     15ac600  lock, design, bench,       PASS; mutants 28 of 30 and 17 of 20,
+                 coverage, mutants          coverage lines 100%, branches 98.3%
 ======= ======== ========================== ==========================================
 
 3. Own checks

@@ -1,0 +1,80 @@
+..
+   ===========================================================================
+   m01_mutant_baseline.rst : bench failure on the RTL as Yosys reads it
+   ===========================================================================
+
+==============================================
+M01 Bench failure on the RTL as Yosys reads it
+==============================================
+
+1. Symptom
+==========
+
+The first mutant run (S02, commit 1e92705) stopped before any mutant was
+applied. The sign-off command reported:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 43 s
+           error run: with no mutant on, run test=workload of ofmt_tb does not
+           pass on the RTL as Yosys reads it: BENCH FAIL test=workload: 32
+           errors, 30 failed checks, after: ERROR 1950.500 ns test=workload:
+           output beat 0 (surface 0, row 0): got sof=1 eol=0
+           808080808080808080808080807a7676, expected sof=1 eol=0
+           868a8a8e8a86868680808080807a7676
+
+Every run failed the same way: blocks 1 to 3 of each tile came out as all 128
+while block 0 was right. The same bench passed on the RTL as written.
+
+2. Cause
+========
+
+Tile assembly wrote the result of an engine into its lane with an indexed
+part-select (``tile_magnitude[128*lane +: 128]``). Yosys wrote that as a
+part-select with a negative offset, and the Verilator release installed here
+evaluates such a select with the offset of lane 0 for every lane. So lanes 1
+to 3 were never written. The RTL is legal and Icarus simulates it correctly.
+
+A same-edge race between the divided clocks was suspected first, because clk_h
+and clk_q come out of divider flops and rise one evaluation step after clk in
+zero-delay simulation. Delaying each clock by 0.1 ns in turn, alone and in
+pairs, left every run passing on the old design, so the race was not the
+cause of this failure.
+
+3. Fix
+======
+
+Tile assembly now writes each lane under a constant index in a loop, with the
+same logic (commit 15ac600). The same commit also brought every crossing
+between clk, clk_h and clk_q in line with the rule of specification section
+6.1, so that no simulation model depends on the order of evaluation at
+coincident edges. Before that, the dispatcher slots, the tile acknowledge,
+the reset copies, the bank handover, the macro reads, the busy flag and the
+surface count could change and be sampled on the same coincident edge.
+
+4. Result
+=========
+
+The results before and after the fix are listed in the following table.
+
+============================== ======================== ==========================
+Check                          Commit 1e92705           Commit 15ac600
+============================== ======================== ==========================
+bench, RTL as written          11 of 11 pass            11 of 11 pass
+bench, RTL as Yosys reads it   0 of 11 pass             11 of 11 pass
+mutants, all modules           not run                  28 of 30 caught (26 needed)
+mutants, control logic         not run                  17 of 20 caught (14 needed)
+coverage                       pass                     pass, lines 100%,
+                                                        branches 98.3%
+============================== ======================== ==========================
+
+The bench figures were unchanged: 16,000 samples per 1,000 clk_q cycles and a
+row latency of 10 clk_q cycles. A gate-level netlist of the fixed RTL from a
+quick Yosys synthesis (RVT, typical corner, 31,581 cells) passed all 11 runs
+from three random starts and from all ones. That run used cell models made
+outside the repository and is not a sign-off result.
+
+Five mutants survived: the scan clock input of the clk_h mux inverted, the
+clk-side phase copy of clk_h inverted, an engine flush stuck at 0 in its loop
+control, the engine's loop end condition stuck, and the readout's issue
+condition stuck. Better tests for them follow in the bench.
