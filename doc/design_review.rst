@@ -41,8 +41,8 @@ DR-2   A transfer completes on the first edge of a  serious   Ready and valid fa
 DR-3   On a surface one tile wide the row latency   serious   Forward path from tile assembly to held      Bench run ``latency``, one-tile-wide surface
        reaches 66 clk cycles against 64.                      blocks, and a budget line for narrow         included, against the goal of 16 clk_q
                                                               surfaces (specification 4.2, 4.4).           cycles.
-DR-4   A narrow surface decodes against the         serious   Column scoreboard in the dispatcher, with    Bench run ``narrow`` (one, two and three
-       context of two tile rows up, because the               the forward path for marked columns          tiles wide, headers that differ row to row).
+DR-4   A narrow surface decodes against the         serious   Column scoreboard in the dispatcher, with    Bench run ``narrow_wide`` (one, two and
+       context of two tile rows up, because the               the forward path for marked columns          three tiles wide, headers that differ row to row).
        write-back lands after the next row's                  (specification 4.2).
        context read.
 DR-5   The platform's SRAM models OR writes into    serious   Behavioural macro models that replace the    Bench run ``two_surfaces``, which reuses both
@@ -59,7 +59,7 @@ DR-8   The context RAM turned south is 42 um wide   minor     Context RAM uprigh
 DR-9   Early macro clock pins can push clk_h skew   minor     The 80 ps limit counts macro clock pins.     Clock skew script, with macro clock pins
        past 80 ps.                                            Registers are planned within 40 ps and the   counted as sinks.
                                                               macros at most 30 ps early.
-R2-1   The scoreboard misses tiles that do not      serious   Every dispatched tile marks its column,      Bench run ``narrow``.
+R2-1   The scoreboard misses tiles that do not      serious   Every dispatched tile marks its column,      Bench run ``narrow_wide``.
        read the RAM (tile row 0, forwarded                    with a tag. The mark clears only at the
        tiles), so a later row reads a stale word.             write-back of the newest tile of that
                                                               column (specification 4.2).
