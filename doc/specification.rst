@@ -219,8 +219,11 @@ every surface width.
 ---------
 
 The output needs one block (16 samples) per clk_q cycle, 0.25 block per clk
-cycle. N engines at up to 9 cycles a block give N/9 blocks per clk cycle, so
-three engines give 1.33 times the need. The input delivers up to two blocks
+cycle. An engine decodes a block in at most 9 clk cycles, and takes its next
+block only on a clk edge between two clk_h edges (section 6.1), so it starts
+a new block at most every 10 clk cycles. N engines give at least N/10 blocks
+per clk cycle, so three engines give 1.2 times the need and four give 1.6
+times. The input delivers up to two blocks
 per clk_h cycle, four times the need, and is throttled by ``s_axis_tready``.
 A bank holds one tile row: at 3,840 samples it fills in 480 clk_h cycles and
 drains in 960 clk_q cycles, so the writer is never the limit in steady state.

@@ -44,6 +44,7 @@ module ofmt_tb;
   typedef enum int {
     CK_OUT_BEAT,
     CK_OUT_HOLD,
+    CK_OUT_RUN,
     CK_IN_STALL,
     CK_IN_GAP,
     CK_PIX_EDGE,
@@ -59,6 +60,8 @@ module ofmt_tb;
     CK_RST_LIVE,
     CK_RST_SURFACE,
     CK_RST_STALE,
+    CK_RST_BUSY,
+    CK_RST_REACH,
     CK_LATENCY,
     CK_THROUGHPUT,
     CK_ERROR,
@@ -80,6 +83,7 @@ module ofmt_tb;
     case (id)
       CK_OUT_BEAT:    return "out_beat";
       CK_OUT_HOLD:    return "out_hold";
+      CK_OUT_RUN:     return "out_run";
       CK_IN_STALL:    return "in_stall";
       CK_IN_GAP:      return "in_gap";
       CK_PIX_EDGE:    return "pix_edge";
@@ -95,6 +99,8 @@ module ofmt_tb;
       CK_RST_LIVE:    return "rst_live";
       CK_RST_SURFACE: return "rst_surface";
       CK_RST_STALE:   return "rst_stale";
+      CK_RST_BUSY:    return "rst_busy";
+      CK_RST_REACH:   return "rst_reach";
       CK_LATENCY:     return "latency";
       CK_THROUGHPUT:  return "throughput";
       CK_ERROR:       return "error_reg";
@@ -388,6 +394,197 @@ module ofmt_tb;
   function automatic bit surface_is_clean(int s);
     return surf_in_count[s] == 2 * (surf_width_m1[s] + 1) * (surf_height_m1[s] + 1);
   endfunction
+
+  // ==========================================================================
+  // Bench-built cases
+  // ==========================================================================
+
+  // The case files hold natural content, whose blocks decode in two or three
+  // planes. Runs that need engines busy for many cycles build sparse blocks
+  // here instead: one sample becomes significant on the top plane, and every
+  // later plane carries only its flag and one refinement bit. The expected
+  // output comes from the bench's own decoder of the block format.
+
+  function automatic void decode_block(logic [63:0] word, int pred, output logic [127:0] samples, output int nz,
+                                       output int lp);
+    int   position;
+    int   pending;
+    bit   flag;
+    int   magnitude [16];
+    bit   sign [16];
+    bit   significant [16];
+    bit   newly [16];
+
+    // Header
+    if (!word[0]) begin
+      nz       = pred;
+      position = 1;
+    end else if (!word[1]) begin
+      nz       = word[2] ? ((pred == 0) ? 0 : pred - 1) : ((pred >= 8) ? 8 : pred + 1);
+      position = 3;
+    end else begin
+      nz       = (word[5:2] > 8) ? 8 : int'(word[5:2]);
+      position = 6;
+    end
+
+    // Planes
+    pending = 16;
+    lp      = 15;
+    for (int i = 0; i < 16; i++) begin
+      magnitude[i]   = 0;
+      sign[i]        = 1'b0;
+      significant[i] = 1'b0;
+    end
+    for (int plane = 7 - nz; plane >= 0; plane--) begin
+      if (position + 17 + pending > 64) break;
+      for (int i = 0; i < 16; i++) newly[i] = 1'b0;
+      flag     = word[position];
+      position = position + 1;
+      if (flag) begin
+        for (int i = 0; i < 16; i++) begin
+          if (!significant[i]) begin
+            newly[i] = word[position];
+            position = position + 1;
+          end
+        end
+        for (int i = 0; i < 16; i++) begin
+          if (newly[i]) begin
+            sign[i]  = word[position];
+            position = position + 1;
+          end
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (significant[i]) begin
+          if (word[position]) magnitude[i] += 1 << plane;
+          position = position + 1;
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (newly[i]) begin
+          magnitude[i]  += 1 << plane;
+          significant[i] = 1'b1;
+          pending--;
+        end
+      end
+      lp = plane;
+    end
+
+    // Reconstruction
+    for (int i = 0; i < 16; i++) begin
+      int value;
+      value = 128;
+      if (significant[i]) begin
+        int rebuilt;
+        rebuilt = magnitude[i] + ((lp > 0) ? (1 << (lp - 1)) : 0);
+        value   = sign[i] ? 128 - rebuilt : 128 + rebuilt;
+        if (value < 0) value = 0;
+        if (value > 255) value = 255;
+      end
+      samples[8 * i +: 8] = 8'(value);
+    end
+  endfunction
+
+  // Shortest header for nz against pred, then the sparse planes
+  function automatic logic [63:0] sparse_word(int pred, int nz);
+    logic [63:0] word;
+    int          position;
+    int          pending;
+    int          chosen;
+    word = '0;
+    if (nz == pred) begin
+      position = 1;
+    end else if (nz == ((pred >= 8) ? 8 : pred + 1)) begin
+      word[0]  = 1'b1;
+      position = 3;
+    end else if (nz == ((pred == 0) ? 0 : pred - 1)) begin
+      word[0]  = 1'b1;
+      word[2]  = 1'b1;
+      position = 3;
+    end else begin
+      word[1:0] = 2'b11;
+      word[5:2] = 4'(nz);
+      position  = 6;
+    end
+    pending = 16;
+    for (int plane = 7 - nz; plane >= 0; plane--) begin
+      if (position + 17 + pending > 64) break;
+      if (pending == 16) begin
+        chosen         = random_below(16);
+        word[position] = 1'b1;
+        for (int i = 0; i < 16; i++) word[position + 1 + i] = (i == chosen);
+        word[position + 17] = random_below(2) == 1;
+        position       = position + 18;
+        pending        = 15;
+      end else begin
+        word[position + 1] = random_below(2) == 1;
+        position           = position + 2;
+      end
+    end
+    return word;
+  endfunction
+
+  // Fills the case tables as load_case does, with count surfaces of sparse
+  // blocks whose headers all ask for nz. Each column keeps its nz from row to
+  // row, so below tile row 0 the one-bit header code is used.
+  task automatic build_case(string name, int count, int width_m1, int height_m1, int nz);
+    int in_line;
+    int out_line;
+    int columns;
+    case_name     = name;
+    case_surfaces = count;
+    case_error    = 0;
+    columns       = 4 * (width_m1 + 1);
+    in_line       = 0;
+    out_line      = 0;
+    for (int i = 0; i < IN_DEPTH; i++) in_mem[i] = {132{1'b1}};
+    for (int i = 0; i < OUT_DEPTH; i++) out_mem[i] = {132{1'b1}};
+    if (count > MAX_SURFACES || 2 * (width_m1 + 1) * (height_m1 + 1) * count > IN_DEPTH ||
+        4 * (width_m1 + 1) * (height_m1 + 1) * count > OUT_DEPTH)
+      fatal_case("bench-built case too large");
+    for (int s = 0; s < count; s++) begin
+      int above_nz [1024];
+      int above_lp [1024];
+      surf_width_m1[s]  = width_m1;
+      surf_height_m1[s] = height_m1;
+      surf_in_first[s]  = in_line;
+      surf_in_count[s]  = 2 * (width_m1 + 1) * (height_m1 + 1);
+      surf_out_first[s] = out_line;
+      surf_out_count[s] = 4 * (width_m1 + 1) * (height_m1 + 1);
+      for (int row = 0; row <= height_m1; row++) begin
+        logic [127:0] samples [1024];
+        logic [63:0]  words [1024];
+        for (int column = 0; column < columns; column++) begin
+          int pred;
+          int block_nz;
+          int block_lp;
+          pred = (row == 0 || above_lp[column] == 15) ? 4 : above_nz[column];
+          words[column] = sparse_word(pred, nz);
+          decode_block(words[column], pred, samples[column], block_nz, block_lp);
+          above_nz[column] = block_nz;
+          above_lp[column] = block_lp;
+        end
+
+        // Two beats a tile, then four lines of the tile row
+        for (int tile = 0; tile <= width_m1; tile++) begin
+          for (int half = 0; half < 2; half++) begin
+            in_mem[in_line] = {2'b00, row == 0 && tile == 0 && half == 0, tile == width_m1 && half == 1,
+                               words[4 * tile + 2 * half + 1], words[4 * tile + 2 * half]};
+            in_line++;
+          end
+        end
+        for (int y = 0; y < 4; y++) begin
+          for (int tile = 0; tile <= width_m1; tile++) begin
+            logic [127:0] data;
+            for (int j = 0; j < 4; j++) data[32 * j +: 32] = samples[4 * tile + j][32 * y +: 32];
+            out_mem[out_line] = {2'b00, row == 0 && y == 0 && tile == 0, tile == width_m1, data};
+            out_line++;
+          end
+        end
+      end
+    end
+    case_in_total = in_line;
+  endtask
 
   // ==========================================================================
   // Beats and queues
@@ -787,6 +984,10 @@ module ofmt_tb;
   bit       r_stalled         = 1'b0;
   logic [31:0] r_stalled_data;
 
+  // Output run after a stall
+  bit       run_watch         = 1'b0;
+  int       run_until         = 0;
+
   // Status history by clk_h edge
   bit       open_history [HISTORY];
   bit       busy_history [HISTORY];
@@ -824,6 +1025,8 @@ module ofmt_tb;
   longint last_axis_fall_c = -1;
   longint last_pix_fall_c  = -1;
   longint fall_c           = 0;
+  bit  reach_armed         = 1'b0;
+  int  reach_samples       = 0;
 
   function automatic void window_start(int domain);
     window_on[domain]  = 1'b1;
@@ -928,6 +1131,13 @@ module ofmt_tb;
   endfunction
 
   function automatic void sample_q(bit forbid);
+    // No empty cycle while beats that are already in the row buffer are due
+    if (run_watch && exp_queue.size() > run_until) begin
+      if (!check(CK_OUT_RUN, pix_valid))
+        report($sformatf("empty output cycle after a stall, %0d beats before the end of the buffered tile row",
+                         exp_queue.size() - run_until));
+    end
+
     // A stalled beat stays presented unchanged
     if (q_stalled && !any_window()) begin
       if (!check(CK_OUT_HOLD, pix_valid && {pix_sof, pix_eol, pix_data} == q_stalled_word))
@@ -1043,6 +1253,17 @@ module ofmt_tb;
     done_history[slot] = surfaces_done;
   endfunction
 
+  // s_axis_tready before E1 to E4 of a reset of rst_n alone, input idle
+  function automatic void sample_reach();
+    if (!window_on[DOM_CLK] || window_rel[DOM_CLK] || own_edges[DOM_CLK] >= 4 || s_axis_tvalid) begin
+      reach_armed = 1'b0;
+    end else begin
+      reach_samples++;
+      if (!check(CK_RST_REACH, s_axis_tready))
+        report($sformatf("s_axis_tready fell before clk edge E%0d of a reset of rst_n alone", own_edges[DOM_CLK] + 1));
+    end
+  endfunction
+
   function automatic void sample_edge();
     bit       edge_h;
     bit       edge_q;
@@ -1080,6 +1301,7 @@ module ofmt_tb;
 
       if (edge_q) sample_q(forbid_pix);
       if (edge_h) sample_h(forbid_axis, forbid_axil);
+      if (reach_armed) sample_reach();
       window_advance({edge_q, edge_h, 1'b1});
     end
 
@@ -1380,12 +1602,60 @@ module ofmt_tb;
     expect_idle_registers(surface_serial, 0);
   endtask
 
+  // The display engine stalls with the last one to three beats of a tile row
+  // still to take, while the next tile row goes in. Once it takes a beat on
+  // every clk_q edge again, the rest of that row and all of the next, which
+  // is in the row buffer by then, must follow without an empty cycle. Each
+  // stalled row ends with the readout idle, so the tile rows are fed in
+  // pairs: one to stall on, then one that follows it straight away.
+  task automatic stall_rows(int s);
+    int rows;
+    int in_row;
+    int out_row;
+    int base;
+    int waited;
+    rows    = surf_height_m1[s] + 1;
+    in_row  = 2 * (surf_width_m1[s] + 1);
+    out_row = 4 * (surf_width_m1[s] + 1);
+    base    = row_serial;
+    set_size(s);
+    queue_output(s, 0, rows, base, 1'b0);
+    queue_input(s, surf_in_first[s], surf_in_first[s] + in_row, base);
+    for (int r = 0; r + 1 < rows + runtime_zero; r += 2) begin
+      int left;
+      left   = 1 + (r / 2) % 3;
+      waited = 0;
+      while (exp_queue.size() > left + (rows - 1 - r) * out_row) begin
+        tick(1);
+        if (++waited > 20000) begin
+          report($sformatf("time-out waiting for the end of tile row %0d", r));
+          finish_run();
+        end
+      end
+      pix_hold = 1'b1;
+      queue_input(s, surf_in_first[s] + (r + 1) * in_row, surf_in_first[s] + (r + 2) * in_row, base);
+      while (in_queue.size() > 0 || s_axis_tvalid) tick(1);
+      tick(4 * 4 * LATENCY_LIMIT);
+      run_until = exp_queue.size() - left - out_row;
+      run_watch = 1'b1;
+      pix_hold  = 1'b0;
+      while (exp_queue.size() > run_until) tick(1);
+      run_watch = 1'b0;
+      if (r + 2 < rows)
+        queue_input(s, surf_in_first[s] + (r + 2) * in_row, surf_in_first[s] + (r + 3) * in_row, base);
+    end
+    wait_drain(20000);
+    row_serial += rows;
+    surface_serial++;
+  endtask
+
   task automatic test_gaps();
     int expected_surfaces;
     require(CK_OUT_BEAT);
     require(CK_OUT_HOLD);
     require(CK_IN_STALL);
     require(CK_IN_GAP);
+    require(CK_OUT_RUN);
     require(CK_ERROR);
     bring_up();
     enable_input();
@@ -1404,6 +1674,14 @@ module ofmt_tb;
     stream_case(200000, 1'b1);
     expected_surfaces += case_surfaces;
     expect_idle_registers(expected_surfaces, case_error);
+
+    // Stalls at tile row ends
+    in_gap  = 0;
+    out_gap = 0;
+    load_case("narrow");
+    for (int s = 0; s < case_surfaces; s++) stall_rows(s);
+    expected_surfaces += case_surfaces;
+    expect_idle_registers(expected_surfaces, 0);
   endtask
 
   task automatic test_narrow_wide();
@@ -1707,6 +1985,8 @@ module ofmt_tb;
 
   int reset_cover [4];
   int variant_cover [3];
+  int busy_cover  = 0;
+  int reach_cover = 0;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -1730,12 +2010,16 @@ module ofmt_tb;
   endfunction
 
   // One reset pulse of the minimum length at a given clk phase in mid-traffic,
-  // then a surface that must decode exactly.
-  task automatic reset_event(int kind, int target_phase, int variant, int abort_surface);
+  // then a surface that must decode exactly. With on_stall the pins fall while
+  // the second tile row goes in and a beat is held back at the input, so that
+  // every engine is busy with a block of the loaded case.
+  task automatic reset_event(int kind, int target_phase, int variant, int abort_surface, bit on_stall = 1'b0);
     bit          with_h;
     bit          mid;
     int          next_surface;
     int          delay;
+    int          row_beats;
+    int          waited;
     int          read_tag;
     int          write_tag;
     int          live_tag;
@@ -1751,16 +2035,30 @@ module ofmt_tb;
     set_size(abort_surface);
     queue_surface(abort_surface, surf_in_first[abort_surface]);
     wait_opens(opens_accepted + 1, 4000);
-    delay = (variant == 0) ? random_below(4) : random_below(150);
-    while (delay > 0 && exp_queue.size() > 4) begin
-      tick(1);
-      delay--;
+    if (on_stall) begin
+      row_beats = in_accepted + 2 * (surf_width_m1[abort_surface] + 1);
+      waited    = 0;
+      while (!(in_accepted > row_beats && s_axis_tvalid && !s_axis_tready) && waited < 4000) begin
+        tick(1);
+        waited++;
+      end
+      tick(random_below(8));
+    end else begin
+      delay = (variant == 0) ? random_below(4) : random_below(150);
+      while (delay > 0 && exp_queue.size() > 4) begin
+        tick(1);
+        delay--;
+      end
     end
     while (phase != target_phase[1:0]) tick(1);
     mid = exp_queue.size() > 0;
     if (mid) begin
       count_hit(CK_RST_MID);
       reset_cover[kind] |= 1 << target_phase;
+    end
+    if (on_stall && mid && in_accepted > row_beats) begin
+      count_hit(CK_RST_BUSY);
+      busy_cover |= 1 << target_phase;
     end
     // Pins fall. In variant 0 the DMA carries on with the aborted surface, so
     // beats are offered on every edge through the reset; otherwise it resets
@@ -1848,6 +2146,37 @@ module ofmt_tb;
     expect_idle_registers(surfaces_done, 0);
   endtask
 
+  // A reset of clk alone reaches the other domains over a registered copy
+  // that changes on a mid edge, and its logic is in reset only from E4. With
+  // the input idle and ready, s_axis_tready must therefore still read 1 in
+  // the samples before E1 to E4; the monitor checks them.
+  task automatic reset_reach(int target_phase);
+    int waited;
+    waited = 0;
+    while (!(s_axis_tready && !s_axis_tvalid && in_queue.size() == 0 && exp_queue.size() == 0)) begin
+      tick(1);
+      if (++waited > 4000) begin
+        report("input never idle and ready before a reset of rst_n");
+        finish_run();
+      end
+    end
+    while (phase != target_phase[1:0]) tick(1);
+    fall_c              = cycle;
+    last_axis_fall_c    = -1;
+    last_pix_fall_c     = -1;
+    axis_window_started = 1'b0;
+    abort_pending       = 1'b0;
+    reach_samples       = 0;
+    reach_armed         = 1'b1;
+    set_pins(0, 1'b0);
+    window_start(DOM_CLK);
+    tick(RESET_CYCLES);
+    set_pins(0, 1'b1);
+    window_release(DOM_CLK);
+    tick(4 * 12);
+    if (reach_samples == 4) reach_cover |= 1 << target_phase;
+  endtask
+
   task automatic test_resets();
     int order [16];
     require(CK_OUT_BEAT);
@@ -1861,6 +2190,8 @@ module ofmt_tb;
     require(CK_RST_LIVE);
     require(CK_RST_SURFACE);
     require(CK_RST_STALE);
+    require(CK_RST_BUSY);
+    require(CK_RST_REACH);
     require(CK_ERROR);
     require(CK_SURFACES);
     load_case("small");
@@ -1885,6 +2216,16 @@ module ofmt_tb;
       reset_event(order[i % 16] / 4, order[i % 16] % 4, (order[i % 16] / 4 + order[i % 16] + i / 16) % 3,
                   i % case_surfaces);
 
+    // rst_n alone while the engines decode eight-plane blocks, twice at each phase
+    build_case("eight_planes", 2, 7, 3, 0);
+    for (int i = 0; i < 8 + runtime_zero; i++) reset_event(0, i % 4, i % 3, i % 2, 1'b1);
+
+    // rst_n alone with the input idle, at each phase
+    for (int target_phase = 0; target_phase < 4 + runtime_zero; target_phase++) reset_reach(target_phase);
+    queue_surface(0, surf_in_first[0]);
+    wait_drain(6000);
+    expect_idle_registers(surfaces_done, 0);
+
     for (int variant = 0; variant < 3; variant++)
       if (variant_cover[variant] == 0) report($sformatf("reset variant %0d never ran", variant));
     for (int kind = 0; kind < 4; kind++) begin
@@ -1892,6 +2233,10 @@ module ofmt_tb;
         report($sformatf("%s was not asserted in mid-traffic at every phase (mask %b)", kind_name(kind),
                          reset_cover[kind]));
     end
+    if (busy_cover != 15)
+      report($sformatf("rst_n was not asserted with every engine busy at every phase (mask %b)", busy_cover));
+    if (reach_cover != 15)
+      report($sformatf("rst_n was not asserted with the input idle at every phase (mask %b)", reach_cover));
   endtask
 
   // --------------------------------------------------------------------------
