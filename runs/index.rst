@@ -37,6 +37,8 @@ S02     1e92705  coverage, mutants          coverage PASS; mutants ERROR, the be
                                             failed with no mutant on (record M01)
 S03     15ac600  lock, design, bench,       PASS; mutants 28 of 30 and 17 of 20,
                  coverage, mutants          coverage lines 100%, branches 98.3%
+S04     b03e30e  lock, design, bench,       PASS; mutants 29 of 30 and 18 of 20,
+                 coverage, mutants          coverage lines 100%, branches 98.3%
 ======= ======== ========================== ==========================================
 
 3. Own checks

@@ -74,7 +74,38 @@ quick Yosys synthesis (RVT, typical corner, 31,581 cells) passed all 11 runs
 from three random starts and from all ones. That run used cell models made
 outside the repository and is not a sign-off result.
 
-Five mutants survived: the scan clock input of the clk_h mux inverted, the
-clk-side phase copy of clk_h inverted, an engine flush stuck at 0 in its loop
-control, the engine's loop end condition stuck, and the readout's issue
-condition stuck. Better tests for them follow in the bench.
+Five mutants survived that run.
+
+5. Survivors
+============
+
+Better bench checks were then written for the five survivors (commit after
+15ac600, run S04). Two are now caught and three still survive, as the
+following table lists.
+
+====== ========================================= ==========================================
+Mutant Change                                    Outcome
+====== ========================================= ==========================================
+12     scan clock input of the clk mux inverted  survives: only the clk domain moves to the
+                                                 falling edge of scan_clk in mode shift, and
+                                                 in that mode it reaches no pin, so no run
+                                                 of the RTL can see it (20 seeds compared
+                                                 every output on every edge)
+21     clk-side phase copy of clk_h inverted     caught by ``resets``: ``s_axis_tready``
+                                                 falls at E3 of a reset of ``rst_n`` alone
+90     engine flush stuck at 0 in its loop       survives: the loop ends by itself within
+       control                                   8 clk cycles, while a flush of minimum
+                                                 length lasts about 40
+107    engine loop end condition stuck           survives: after an odd number of planes
+                                                 the engine starts its next block 2 clk
+                                                 cycles later; row latency moves from 10
+                                                 to 12 clk_q cycles at most and the output
+                                                 rate is unchanged, and no specified limit
+                                                 is broken
+109    readout issue condition stuck             caught by ``gaps``: an empty output cycle
+                                                 after a stall with three beats of a tile
+                                                 row left
+====== ========================================= ==========================================
+
+Mutant 107 is a real loss of input rate that the specification sets no limit
+for. It stays listed as a weakness of the bench.
