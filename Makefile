@@ -32,7 +32,7 @@ RTL          := $(or $(VERILOG_FILES),$(shell python3 -c "import json; print(' '
 SDC          := $(or $(SDC_FILE),constraints/func.sdc)
 PLACED       := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan global-place place cts route final ci-flow check-placed \
+.PHONY: synth floorplan global-place place cts route final gds handoff signoff signoff-checks ci-flow check-placed \
         check-floorplan figures print-placed clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -45,7 +45,8 @@ PLACED       := $(RESULTS)/3_3_place_gp.odb
 # command-line settings. The stamp is rewritten only when the hash differs,
 # so make sees it as new only then.
 
-config_section = awk '/^\# [A-Z]/ { keep = ($$0 == "\# $(1)") } keep' flow/config.mk
+config_section = awk '/^\# -+$$/ { rule = 1; next } \
+                       rule && /^\# [A-Z]/ { keep = ($$0 == "\# $(1)") } { rule = 0 } keep' flow/config.mk
 
 define write_stamp
 	@mkdir -p $(@D)
@@ -74,13 +75,17 @@ $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,$< flow/connect.tcl,Placement)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call write_stamp,$< flow/cts.tcl,Clock tree)
+	$(call write_stamp,$< flow/setup.tcl flow/clocks.tcl flow/cts.tcl flow/post_cts.tcl \
+	  flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$< flow/route.tcl,Routing)
+	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/stage_report.tcl,Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call write_stamp,$<,Finishing)
+	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
+
+$(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
+	$(call write_stamp,$< flow/gds_pins.py,Finishing)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -107,21 +112,106 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(call run_orfs,do-finish,final)
 
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
+	$(call run_orfs,do-gds,gds)
+	klayout -b -r flow/gds_pins.py -rd gds=$@ || { rm -f $@ $(STAMPS)/gds; exit 1; }
+
 synth:        $(RESULTS)/1_synth.odb
 floorplan:    $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place:        $(RESULTS)/3_place.odb
 
-# The clock tree and routing scripts are not written yet, so these stages stop
-# before any work.
-cts:   STAGE_ODB := 4_cts.odb
-route: STAGE_ODB := 5_route.odb
-final: STAGE_ODB := 6_final.odb
-cts route final:
-	@for script in flow/cts.tcl flow/route.tcl; do \
-	  test -f $$script || { echo "$@: $$script is not written yet, the flow ends at placement"; exit 1; }; \
+cts:          $(RESULTS)/4_cts.odb
+route:        $(RESULTS)/5_route.odb
+final:        $(RESULTS)/6_final.odb
+gds:          $(RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views for chip integration, all from the final database. ASAP7 has one
+# extraction rule set, so the SPEF of both corners is the same file. Each
+# timing model is written in a session of its own corner.
+HANDOFF       := $(CURDIR)/build/handoff
+FINAL         := $(RESULTS)/6_final
+SLOW_LIBS      = $(call ORFS_VAR,SLOW_LIB_FILES)
+FAST_LIBS      = $(call ORFS_VAR,FAST_LIB_FILES)
+HANDOFF_LOGS  := $(LOGS)/handoff
+
+handoff: $(FINAL).gds $(FINAL).odb
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	cp $(FINAL).gds $(HANDOFF)/ofmt.gds
+	cp $(FINAL).v $(HANDOFF)/ofmt.v
+	cp $(FINAL).spef $(HANDOFF)/ofmt_SS.spef
+	cp $(FINAL).spef $(HANDOFF)/ofmt_FF.spef
+	for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  model=MODEL=none; [ $$mode = func ] && model=MODEL_SDC=$(HANDOFF_LOGS)/model.sdc; \
+	  env $$model ODB=$(FINAL).odb LIBS="$(SLOW_LIBS)" SPEF=$(FINAL).spef MODE_SDC=$$sdc OUT=$(HANDOFF) \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
 	done
-	@$(MAKE) --no-print-directory $(RESULTS)/$(STAGE_ODB)
+	ODB=$(FINAL).odb CORNER=SS LIBS="$(SLOW_LIBS)" SPEF=$(FINAL).spef SDC=$(HANDOFF_LOGS)/model.sdc \
+	  OUT=$(HANDOFF) LEF=$(HANDOFF)/ofmt.lef \
+	  $(OPENROAD) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_SS.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views_SS.log; exit 1; }
+	ODB=$(FINAL).odb CORNER=FF LIBS="$(FAST_LIBS)" SPEF=$(FINAL).spef SDC=$(HANDOFF_LOGS)/model.sdc \
+	  OUT=$(HANDOFF) $(OPENROAD) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_FF.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/views_FF.log; exit 1; }
+	@ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# make signoff rebuilds the flow from an empty build folder to GDS and the
+# hand-off views, then runs sign-off and the project's own checks on the
+# result. make signoff-checks runs only the checks, on the database as it
+# stands. Every check runs even when one before it fails, and the last lines
+# give the verdicts.
+SIGNOFF_LOGS  := $(WORK_HOME)/signoff
+CORNER_LIBS    = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+signoff:
+	@rm -rf $(WORK_HOME) $(HANDOFF)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: rebuilding the flow in $(WORK_HOME)"
+	@$(MAKE) --no-print-directory gds handoff > $(SIGNOFF_LOGS)/flow.log 2>&1 \
+	  && echo "signoff: PASS flow" || { echo "signoff: FAIL flow (log: $(SIGNOFF_LOGS)/flow.log)"; touch $(SIGNOFF_LOGS)/flow.failed; }
+	@status=0; $(MAKE) --no-print-directory signoff-checks || status=1; \
+	if [ -e $(SIGNOFF_LOGS)/flow.failed ]; then echo "signoff: FAIL, the flow did not reach GDS and hand-off"; exit 1; fi; \
+	exit $$status
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=""; \
+	check() { \
+	  name=$$1; shift; echo "signoff: running $$name"; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "signoff: PASS $$name: $$(grep -E '^[a-z_]+: (PASS|FAIL)|^SIGNOFF|^FOURSTATE' $(SIGNOFF_LOGS)/$$name.log | tail -1)"; \
+	  else \
+	    failed="$$failed $$name"; echo "signoff: FAIL $$name (log: $(SIGNOFF_LOGS)/$$name.log)"; \
+	    grep -E '^(FAIL|SIGNOFF|Error)|: FAIL' $(SIGNOFF_LOGS)/$$name.log | tail -5 | sed 's/^/  /'; \
+	  fi; \
+	}; \
+	check signoff signoff run signoff/ofmt.toml -D variant=$(FLOW_VARIANT) --out build/signoff/ofmt; \
+	check scan_shift scripts/scan_shift.sh $(FINAL).v $(SIGNOFF_LOGS)/scan_shift; \
+	check fourstate scripts/sim_fourstate.sh $(SIGNOFF_LOGS)/fourstate; \
+	for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  check clock_report_$${mode}_SS env ODB=$(FINAL).odb SDC=$$sdc CORNER=SS LIBS="$(call CORNER_LIBS,SS)" \
+	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
+	  check clock_report_$${mode}_FF env ODB=$(FINAL).odb SDC=$$sdc CORNER=FF LIBS="$(call CORNER_LIBS,FF)" \
+	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
+	done; \
+	check path_groups_SS env ODB=$(FINAL).odb CORNER=SS LIBS="$(call CORNER_LIBS,SS)" SPEF=$(FINAL).spef \
+	  $(OPENROAD) scripts/path_groups.tcl; \
+	check path_groups_FF env ODB=$(FINAL).odb CORNER=FF LIBS="$(call CORNER_LIBS,FF)" SPEF=$(FINAL).spef \
+	  $(OPENROAD) scripts/path_groups.tcl; \
+	check slvt_share env ODB=$(FINAL).odb $(OPENROAD) scripts/slvt_share.tcl; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL ($$passed passed, failed:$$failed)"; exit 1; fi; \
+	echo "signoff-checks: PASS ($$passed passed)"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -95,12 +95,56 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN       = 0.02
+# The tree step repairs no timing of its own: POST_CTS_TCL reads the
+# constraints again once the tree exists, because the port delays count from
+# the mean clock arrival, and repairs both corners. SDC_FILE is unset by
+# then, so the path goes under a name of its own.
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
+export CTS_SDC                 = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING  = 1
+
+# Strong LVT buffers throughout. Trunk rules are assigned after repair.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL \
+                                 -sink_clustering_size 30 -sink_clustering_max_diameter 35 \
+                                 -apply_ndr none
+
+# Clock plan: root cells near the clk pin (um), macro clock pins from
+# MACRO_CLOCK_LEAD ahead of their registers to MACRO_CLOCK_LAG behind, divided
+# trees behind clk at crossings (ps)
+export CLOCK_ROOT_RADIUS       = 10
+export MACRO_CLOCK_LEAD        = 30
+export MACRO_CLOCK_LAG         = 10
+export CROSSING_OFFSET         = 30
+export CROSSING_TOLERANCE      = 10
+export CLOCK_ROOT_CELL         = BUFx16f_ASAP7_75t_SL
+export MACRO_BUFFER_CELL       = BUFx12f_ASAP7_75t_SL
+export CLOCK_DELAY_CELL        = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_LIMIT       = 16
+
+# Port buffer of scan_en, ahead of its buffer tree
+export SCAN_ENABLE_CELL        = BUFx12f_ASAP7_75t_L
+
+# Margins in ps, the Liberty unit
+export HOLD_SLACK_MARGIN       = 15
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+# Clock nets are routed on the layers whose RC the tree was built with.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_gate.tcl
+export CLOCK_ROUTING_LAYERS    = M5-M7
+export M2_ROUTING_ADJUSTMENT   = 0.5
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack at the slow corner is at least ROUTE_GATE_SLACK (ps).
+export ROUTE_GATE_SLACK        = -20
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/final.tcl

@@ -2,23 +2,43 @@
 # image.tcl : layout picture of one database
 # ============================================================================
 
-# Run by make figures with ODB and IMAGE in the environment. Nets, layers and
-# physical cells are hidden, so the picture shows cells, macros, blockages
-# and pins.
+# Run by make figures with ODB and IMAGE in the environment. The placed style
+# hides nets, layers and physical cells, so the picture shows cells, macros,
+# blockages and pins. The routed style shows the signal wiring on M3 to M7
+# over the cells, without the supply nets.
 
 read_db $::env(ODB)
 file mkdir [file dirname $::env(IMAGE)]
 
-# Microns per pixel; 0.15 shows single cells, 0.35 suits the README
+# Microns per pixel; 0.15 shows single cells, 0.4 suits the README
 set resolution 0.15
 if { [info exists ::env(IMAGE_RESOLUTION)] } {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution \
-  -display_option {Nets/* false} \
-  -display_option {Layers/* false} \
-  -display_option {Instances/Physical/* false} \
-  $::env(IMAGE)
+
+set style placed
+if { [info exists ::env(IMAGE_STYLE)] } {
+  set style $::env(IMAGE_STYLE)
+}
+
+if { $style == "routed" } {
+  save_image -resolution $resolution \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE)
+} else {
+  save_image -resolution $resolution \
+    -display_option {Nets/* false} \
+    -display_option {Layers/* false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE)
+}
+
 if { ![file exists $::env(IMAGE)] } {
   puts "FAIL: no picture written to $::env(IMAGE)"
   exit 1

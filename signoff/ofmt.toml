@@ -5,10 +5,14 @@
 include = "signoff/ofmt.limits.toml"
 design  = "design.json"
 
+# The flow variant whose databases are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/ofmt/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ofmt/base/6_final.odb"
-gds   = "build/flow/results/asap7/ofmt/base/6_final.gds"
+synth = "build/flow/results/asap7/ofmt/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/ofmt/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/ofmt/$variant/6_final.gds"
 
 # Macro models
 # The platform's fakeram models OR a write into the old word, so every
@@ -71,6 +75,20 @@ output_ns = [0.0, 2.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Feed points stand in for the chip's bumps, one on every M9 strap at the
+# 40 um pitch of each rail. Both source lists are copied from the flow's
+# feed_points.rpt, written by flow/feed_points.tcl at the floorplan. Every
+# row buffer macro is taken as active.
+[power]
+sources.VDD = [["M9", 24.160, 22.160], ["M9", 24.160, 62.160], ["M9", 24.160, 102.160], ["M9", 24.160, 142.160], ["M9", 64.160, 22.160], ["M9", 64.160, 62.160], ["M9", 64.160, 102.160], ["M9", 64.160, 142.160], ["M9", 104.160, 22.160], ["M9", 104.160, 62.160], ["M9", 104.160, 102.160], ["M9", 104.160, 142.160], ["M9", 144.160, 22.160], ["M9", 144.160, 62.160], ["M9", 144.160, 102.160], ["M9", 144.160, 142.160], ["M9", 184.160, 22.160], ["M9", 184.160, 62.160], ["M9", 184.160, 102.160], ["M9", 184.160, 142.160]]
+sources.VSS = [["M9", 4.160, 22.160], ["M9", 4.160, 62.160], ["M9", 4.160, 102.160], ["M9", 4.160, 142.160], ["M9", 44.160, 22.160], ["M9", 44.160, 62.160], ["M9", 44.160, 102.160], ["M9", 44.160, 142.160], ["M9", 84.160, 22.160], ["M9", 84.160, 62.160], ["M9", 84.160, 102.160], ["M9", 84.160, 142.160], ["M9", 124.160, 22.160], ["M9", 124.160, 62.160], ["M9", 124.160, 102.160], ["M9", 124.160, 142.160], ["M9", 164.160, 22.160], ["M9", 164.160, 62.160], ["M9", 164.160, 102.160], ["M9", 164.160, 142.160], ["M9", 204.160, 22.160], ["M9", 204.160, 62.160], ["M9", 204.160, 102.160], ["M9", 204.160, 142.160]]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram7_256x32 = 0.4
 
 # ============================================================================
 # Crossings
