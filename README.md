@@ -1,0 +1,95 @@
+# Tideland-OFMT
+
+Tideland-OFMT is the compressed-reference output formatter of a 4K video
+decoder. It takes fixed-rate coded 4x4 blocks of 8-bit samples from the fetch
+DMA over a 128-bit AXI4-Stream port, decodes them in four bit-plane engines,
+restores tile order, and hands raster lines of 16 samples per beat to the
+display engine. It is one flat block, `ofmt`, in ASAP7 at an 800 MHz main
+clock, with two clocks divided on the block (clk_h at 400 MHz, clk_q at
+200 MHz), a scan shift mode, and nine SRAM macros (a context RAM and an
+eight-macro double-buffered row buffer).
+
+![Routed layout](doc/images/layout.png)
+
+The picture shows the routed design of run F01: the row buffer row flush with
+the north edge in facing pairs, the context RAM at the west edge, the logic
+in the south band, and the signal wiring on M3 to M7. It was made with
+`IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the final
+database.
+
+**The design is not signed off.** The RTL, bench, constraints and the flow
+from synthesis to GDS are in place. The first pass to GDS (run F01) met
+setup and hold at both corners with no routing violation and passed DRC and
+LVS, but its clk and clk_h trees are slower than the insertion limits at SS,
+and no single end-to-end `make signoff` run has been made yet. Open items are
+listed in `signoff/pending`.
+
+## Targets and results
+
+The targets of the specification and the measured figures are listed below.
+Each figure names its run (records in `runs/`) and the commit it came from.
+F01 is flow variant r2 at RTL commit 15ac600 with the clock and routing
+stages committed in a182be2.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S04, RTL | met at RTL |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S04, RTL | met at RTL |
+| Setup at SS, 5% OCV, func | >= 0 | clk +124.4 ps, clk_h +115.1 ps, clk_q +556.9 ps (flow report) | F01 | met by the flow's report; sign-off timing open |
+| Hold at SS and FF | >= 0 | +0.3 ps worst, clk_h at FF (flow report); +7.8 ps in a one-corner session | F01 | met by the flow's report; sign-off timing open |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +124.4 ps at SS | F01 | met |
+| clk insertion delay | <= 350 ps | 416.9 ps at SS, 262.6 ps at FF | F01 | **missed at SS** |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 448.3 ps, clk_q 403.4 ps at SS | F01 | **clk_h missed at SS** |
+| Skew within a domain, macros counted | <= 80 ps | 40.0 ps at SS, 41.7 ps at FF | F01 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -57.1 to +51.2 ps at SS | F01 | met |
+| SLVT share of cells | <= 32% | 11.92% | F01 | met |
+| Static IR drop per rail | <= 3% | 2.40% VDD, 2.57% VSS (flow estimate) | F01 | sign-off IR open |
+| Starting utilization | 53% | 52.98% (53.47% with taps) | CI run at 52ccc8c | met |
+| Aspect ratio | 1:1 to 1.3:1 | 1.297 (203.0 x 156.6 um core) | CI run at 52ccc8c | met |
+| Placed cells | about 48,000 | 46,864 after routing, ENGINES = 4 | F01 | met |
+| DRC, LVS | clean | both pass | F01 | met |
+
+## Test command
+
+`make ci` runs what every landing is held to: the model's self-test, the
+check that the bench cases regenerate unchanged, the four-state reset
+simulation, the sign-off command's function checks (lock, design, bench,
+coverage, mutants), the flow from synthesis to global placement, early
+sign-off of the placed database, and the floorplan and scan targets.
+`.ci/run` installs what it needs and calls it.
+
+`make signoff` rebuilds every stage from a clean build folder to GDS and runs
+the full sign-off with the project's own scripts. It takes hours and is not
+part of CI.
+
+## Tools
+
+The following tools must be installed. The sign-off command is required: only
+its verdict SIGNOFF PASS counts as signed off.
+
+| Tool | Use |
+|---|---|
+| `signoff` | block sign-off (function, logic, timing, layout, decks) |
+| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform | implementation flow |
+| Yosys (with read_slang) | synthesis |
+| Verilator, Icarus Verilog | bench and four-state simulation |
+| KLayout | GDS |
+| Python 3 | reference model and case generator |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | Verilog RTL, one module per file; `rtl/cells/` wraps the kit cells |
+| `sim/` | simulation models of the macros and kit cells |
+| `model/` | bit-exact reference model and case generator |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | bench cases, four-state and scan simulations |
+| `constraints/` | SDC for the modes func and shift |
+| `flow/` | flow configuration and Tcl stages |
+| `signoff/` | sign-off configuration and locked limits |
+| `scripts/` | CI and the project's own checks |
+| `runs/` | run table and run records |
+
+The build folder `build/` is created by the flow and never committed.
