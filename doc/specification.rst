@@ -459,25 +459,25 @@ The row buffer sets the width. Its eight macros stand in one row, each
 16.72 um wide and 84 um tall, with a 9 um channel inside each pair, so the
 row is 8 x 16.72 + 4 x 9 = 169.76 um wide. A side band of at least 16 um on
 each edge keeps the rows beside the macros long enough for taps, which gives
-a core at least 201.76 um wide, rounded up to 202.176 um on the site and M5
-track grid.
+a core at least 201.76 um wide, rounded up on the site and M5 track grid.
 
-The height follows from the starting utilization of 53%. The scan-swapped
-cells of the first synthesis take 5,341 um2 and the macros 11,587 um2, so the
-core needs about 31,940 um2, or about 158 um at that width. The height is a
-whole number of rows, 8k + 4, so that the macros flipped flush against the
-north edge put their M4 pins on tracks. 588 rows (158.760 um) come nearest,
-with a starting utilization of 52.74% and an aspect ratio of 1.273. The
-outline is listed in the following table.
+The height follows from the starting utilization of 53%, and the flow
+computes both from the synthesized cell area. The height is a whole number
+of rows, 8k + 4, so that the macros flipped flush against the north edge put
+their M4 pins on tracks, and the aspect ratio stays within 1.3. The scan
+flops of the current RTL take about 5,260 um2 with the logic, and the macros
+11,587 um2, so the core needs about 31,800 um2. The floorplan then comes out
+as listed in the following table.
 
 =================== ==================================
 Item                Value
 =================== ==================================
-Core                202.176 x 158.760 um
-Die                 206.496 x 163.080 um
+Core                203.040 x 156.600 um (580 rows)
+Aspect ratio        1.297
+Utilization         52.98% (53.47% with taps)
 Macro area          11,587 um2
-South band          74.76 um tall, below the macro row
-Side bands          16.21 um each
+South band          72.6 um tall, below the macro row
+Side bands          16.64 um each
 =================== ==================================
 
 11.2 Macros
