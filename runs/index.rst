@@ -21,6 +21,7 @@ Run     Commit   Stage reached      WNS      TNS    Hold   Overflow   DRC   Area
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 R01     3f42b58  synthesis          \-       \-     \-     \-         \-    \-         41,769
 P01     6ab1fbd  legalized place    +160     0      \-     0.099      \-    5,209      39,724
+F01     a182be2  GDS                +115     0      +0.3   0          0     5,765      46,864
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -39,6 +40,9 @@ S03     15ac600  lock, design, bench,       PASS; mutants 28 of 30 and 17 of 20,
                  coverage, mutants          coverage lines 100%, branches 98.3%
 S04     b03e30e  lock, design, bench,       PASS; mutants 29 of 30 and 18 of 20,
                  coverage, mutants          coverage lines 100%, branches 98.3%
+S05     a182be2  all others, on F01, in     FAIL: slack (hold in mode shift), clocks,
+                 groups                     electrical; the rest pass or are not
+                                            applicable (record F01)
 ======= ======== ========================== ==========================================
 
 3. Own checks
