@@ -20,9 +20,11 @@ database.
 **The design is not signed off.** The RTL, bench, constraints and the flow
 from synthesis to GDS are in place. The first pass to GDS (run F01) met
 setup and hold at both corners with no routing violation and passed DRC and
-LVS, but its clk and clk_h trees are slower than the insertion limits at SS,
-and no single end-to-end `make signoff` run has been made yet. Open items are
-listed in `signoff/pending`.
+LVS, gate-level simulation and IR, but misses hold in mode shift, three clock
+tree checks and the scan enable slew, and its clk and clk_h trees are slower
+than the insertion limits at SS. No single end-to-end `make signoff` run has
+been made yet. Open items are listed with their figures in `signoff/pending`,
+and their causes in `runs/f01_first_route.rst`.
 
 ## Targets and results
 
@@ -35,19 +37,21 @@ stages committed in a182be2.
 |---|---|---|---|---|
 | Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S04, RTL | met at RTL |
 | Row latency, bank free | <= 16 clk_q cycles | 10 | S04, RTL | met at RTL |
-| Setup at SS, 5% OCV, func | >= 0 | clk +124.4 ps, clk_h +115.1 ps, clk_q +556.9 ps (flow report) | F01 | met by the flow's report; sign-off timing open |
-| Hold at SS and FF | >= 0 | +0.3 ps worst, clk_h at FF (flow report); +7.8 ps in a one-corner session | F01 | met by the flow's report; sign-off timing open |
+| Setup, 5% OCV, both modes | >= 0 | +124.4 ps (func, SS), +625.8 ps (shift, SS) | S05 on F01 | met |
+| Hold at SS and FF, both modes | >= 0 | func +7.6 ps (FF); shift -142.9 ps (SS), -81.1 ps (FF) | S05 on F01 | **missed in shift** |
 | Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +124.4 ps at SS | F01 | met |
 | clk insertion delay | <= 350 ps | 416.9 ps at SS, 262.6 ps at FF | F01 | **missed at SS** |
 | clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 448.3 ps, clk_q 403.4 ps at SS | F01 | **clk_h missed at SS** |
 | Skew within a domain, macros counted | <= 80 ps | 40.0 ps at SS, 41.7 ps at FF | F01 | met |
 | Divided edge against coincident clk edge | <= 80 ps | -57.1 to +51.2 ps at SS | F01 | met |
 | SLVT share of cells | <= 32% | 11.92% | F01 | met |
-| Static IR drop per rail | <= 3% | 2.40% VDD, 2.57% VSS (flow estimate) | F01 | sign-off IR open |
+| Static IR drop per rail | <= 3% | 1.64% (11.5 mV), feed points on M9 at 40 um | S05 on F01 | met |
 | Starting utilization | 53% | 52.98% (53.47% with taps) | CI run at 52ccc8c | met |
 | Aspect ratio | 1:1 to 1.3:1 | 1.297 (203.0 x 156.6 um core) | CI run at 52ccc8c | met |
 | Placed cells | about 48,000 | 46,864 after routing, ENGINES = 4 | F01 | met |
-| DRC, LVS | clean | both pass | F01 | met |
+| DRC, LVS | clean | both pass | S05 on F01 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | S05 on F01 | met |
+| Power in the sustained workload | reported | 28.97 mW, of which macros 23.27 mW | S05 on F01 | - |
 
 ## Test command
 
