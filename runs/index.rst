@@ -22,6 +22,7 @@ Run     Commit   Stage reached      WNS      TNS    Hold   Overflow   DRC   Area
 R01     3f42b58  synthesis          \-       \-     \-     \-         \-    \-         41,769
 P01     6ab1fbd  legalized place    +160     0      \-     0.099      \-    5,209      39,724
 F01     a182be2  GDS                +115     0      +0.3   0          0     5,765      46,864
+F02     a182be2  GDS, make signoff  +36      0      +5.4   0          0     5,846      47,758
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -43,6 +44,8 @@ S04     b03e30e  lock, design, bench,       PASS; mutants 29 of 30 and 18 of 20,
 S05     a182be2  all others, on F01, in     FAIL: slack (hold in mode shift), clocks,
                  groups                     electrical; the rest pass or are not
                                             applicable (record F01)
+S06     a182be2  full run from make         FAIL: slack (hold in mode shift), clocks,
+                 signoff (F02)              electrical; setup +93.4 ps (record F02)
 ======= ======== ========================== ==========================================
 
 3. Own checks

@@ -11,47 +11,46 @@ eight-macro double-buffered row buffer).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F01: the row buffer row flush with
+The picture shows the routed design of run F01 (the first routed pass, same RTL): the row buffer row flush with
 the north edge in facing pairs, the context RAM at the west edge, the logic
 in the south band, and the signal wiring on M3 to M7. It was made with
 `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the final
 database.
 
 **The design is not signed off.** The RTL, bench, constraints and the flow
-from synthesis to GDS are in place. The first pass to GDS (run F01) met
-setup and hold at both corners with no routing violation and passed DRC and
-LVS, gate-level simulation and IR, but misses hold in mode shift, three clock
-tree checks and the scan enable slew, and its clk and clk_h trees are slower
-than the insertion limits at SS. No single end-to-end `make signoff` run has
-been made yet. Open items are listed with their figures in `signoff/pending`,
-and their causes in `runs/f01_first_route.rst`.
+from synthesis to GDS are in place, and `make signoff` has run end to end
+from an empty build folder (run F02, files of commit a182be2). Its verdict is
+SIGNOFF FAIL: hold in mode shift, the divider flops as the port registers of
+`div_align`, one clock pin's slew at TT and 9 pins over the slew limit are
+open, each listed with its figure in `signoff/pending`. Every other check of
+the sign-off command and every script of the project passes.
 
 ## Targets and results
 
 The targets of the specification and the measured figures are listed below.
 Each figure names its run (records in `runs/`) and the commit it came from.
-F01 is flow variant r2 at RTL commit 15ac600 with the clock and routing
-stages committed in a182be2.
+F02 is the `make signoff` run with the files of commit a182be2 (RTL of
+commit 15ac600); S04 is the sign-off function run at commit b03e30e.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S04, RTL | met at RTL |
 | Row latency, bank free | <= 16 clk_q cycles | 10 | S04, RTL | met at RTL |
-| Setup, 5% OCV, both modes | >= 0 | +124.4 ps (func, SS), +625.8 ps (shift, SS) | S05 on F01 | met |
-| Hold at SS and FF, both modes | >= 0 | func +7.6 ps (FF); shift -142.9 ps (SS), -81.1 ps (FF) | S05 on F01 | **missed in shift** |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +124.4 ps at SS | F01 | met |
-| clk insertion delay | <= 350 ps | 416.9 ps at SS, 262.6 ps at FF | F01 | **missed at SS** |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 448.3 ps, clk_q 403.4 ps at SS | F01 | **clk_h missed at SS** |
-| Skew within a domain, macros counted | <= 80 ps | 40.0 ps at SS, 41.7 ps at FF | F01 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -57.1 to +51.2 ps at SS | F01 | met |
-| SLVT share of cells | <= 32% | 11.92% | F01 | met |
-| Static IR drop per rail | <= 3% | 1.64% (11.5 mV), feed points on M9 at 40 um | S05 on F01 | met |
+| Setup, 5% OCV, both modes | >= 0 | +93.4 ps (func, SS) | F02 | met |
+| Hold at SS and FF, both modes | >= 0 | func +7.5 ps (FF); shift -80.6 ps (SS), -48.5 ps (FF) | F02 | **missed in shift** |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +93.4 ps (clk to clk_h) at SS | F02 | met |
+| clk insertion delay | <= 350 ps | 329.0 ps at SS, 208.4 ps at FF | F02 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 373.7 ps, clk_q 339.3 ps at SS | F02 | met |
+| Skew within a domain, macros counted | <= 80 ps | 47.6 ps at SS, 50.1 ps at FF | F02 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -51.3 to +73.7 ps at SS | F02 | met |
+| SLVT share of cells | <= 32% | 11.82% | F02 | met |
+| Static IR drop per rail | <= 3% | 1.65%, feed points on M9 at 40 um | F02 | met |
 | Starting utilization | 53% | 52.98% (53.47% with taps) | CI run at 52ccc8c | met |
 | Aspect ratio | 1:1 to 1.3:1 | 1.297 (203.0 x 156.6 um core) | CI run at 52ccc8c | met |
-| Placed cells | about 48,000 | 46,864 after routing, ENGINES = 4 | F01 | met |
-| DRC, LVS | clean | both pass | S05 on F01 | met |
-| Gate-level simulation, equivalence, crossings | pass | all pass | S05 on F01 | met |
-| Power in the sustained workload | reported | 28.97 mW, of which macros 23.27 mW | S05 on F01 | - |
+| Placed cells | about 48,000 | 47,758 after routing, ENGINES = 4 | F02 | met |
+| DRC, LVS | clean | both pass | F02 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | F02 | met |
+| Power in the sustained workload | reported | 29.2 mW | F02 | - |
 
 ## Test command
 
