@@ -19,7 +19,9 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
 # The tester also drives and strobes the functional pins on scan_clk during a
 # shift, so they take the chains' budget in place of their functional one.
-set tester_inputs  [get_ports -filter "direction == input"  {s_axis_* pix_* s_axil_*}]
+# div_align is among them: in shift mode its capture register is a scan flop
+# on the scan_clk tree, and test_mode holds the divider that it would align.
+set tester_inputs  [get_ports -filter "direction == input"  {s_axis_* pix_* s_axil_* div_align}]
 set tester_outputs [get_ports -filter "direction == output" {s_axis_* pix_* s_axil_*}]
 
 set_input_delay  {*}$outside -max 2000 $tester_inputs

@@ -38,6 +38,5 @@ source $constraint_dir/derates.sdc
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
-source $constraint_dir/ports_align.sdc
 source $constraint_dir/ports_test.sdc
 source $constraint_dir/resets.sdc

@@ -17,13 +17,27 @@ module ofmt_clocks (
   wire clk_h_div;
   wire clk_q_div;
 
+  // Alignment capture
+  // div_align is a port of the clk domain, so its register sits on the clk
+  // tree beside the other port registers, not at the tree's root with the
+  // divider flops. It is the divider's only register on that tree.
+  reg align_q;
+
+  always @(posedge clk_core) begin
+    align_q <= div_align;
+  end
+
   // Divider
   // No reset reaches these flops, so a reset of one domain never stops the
   // clocks of the others. The phase is unknown until the first div_align.
+  // The edge that samples div_align = 1 is phase 0, in which h and q are
+  // both 1. The capture register gives the divider that pulse one edge
+  // later, so on that edge it loads the phase-1 state (h = 0, q = 1), and
+  // from then on both clocks run as if they had risen on the sampling edge.
   always @(posedge clk) begin
     if (!test_mode) begin
-      if (div_align) begin
-        div_h <= 1'b1;
+      if (align_q) begin
+        div_h <= 1'b0;
         div_q <= 1'b1;
       end else begin
         div_h <= ~div_h;

@@ -270,6 +270,7 @@ module ofmt_tb;
 
   logic [1:0]  phase       = 2'd0;
   bit          aligned     = 1'b0;
+  bit          align_pending = 1'b0;
   bit          last_rise_h = 1'b0;
   bit          last_rise_q = 1'b0;
   int          align_epoch = 0;
@@ -297,26 +298,31 @@ module ofmt_tb;
 
   // The bench keeps its own copy of the divider phase: the edge that samples
   // div_align = 1 is phase 0, clk_h rises on even phases and clk_q on phase 0.
-  // On a later alignment edge a divided clock rises only if its flop was low
-  // (clk_h after an odd phase, clk_q after phase 2 or 3).
+  // The block registers the pulse first, so the sampling edge still steps the
+  // old phase, and the edge after it loads phase 1 (h = 0, q = 1): clk_h does
+  // not rise there, and clk_q rises only if it was low (after an old phase 2
+  // or 3, or unknown before the first alignment).
   function automatic bit coming_h();
-    if (div_align) return !aligned || phase[0];
+    if (align_pending) return 1'b0;
     return aligned && phase[0];
   endfunction
 
   function automatic bit coming_q();
-    if (div_align) return !aligned || phase[1];
+    if (align_pending) return !aligned || phase[1];
     return aligned && phase == 2'd3;
   endfunction
 
   always @(posedge clk) begin : phase_tracker
     last_rise_h = coming_h();
     last_rise_q = coming_q();
-    if (div_align) begin
+    if (align_pending) begin
       aligned = 1'b1;
       align_epoch++;
+      phase = 2'd1;
+    end else begin
+      phase = phase + 2'd1;
     end
-    phase = div_align ? 2'd0 : phase + 2'd1;
+    align_pending = div_align;
     cycle++;
     if (last_rise_h) h_index++;
     if (last_rise_q) q_index++;
