@@ -76,7 +76,7 @@ $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,$< flow/setup.tcl flow/clocks.tcl flow/cts.tcl flow/post_cts.tcl \
-	  flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
+	  flow/shift_mode.tcl flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/stage_report.tcl,Routing)
@@ -103,8 +103,18 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place
 	$(call run_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,detail_place)
 
+# The tree stage ends with mode shift (flow/shift_mode.tcl), in a session of
+# its own, whose database then stands as 4_cts.odb. ORFS's run target pipes
+# the session through tee, so its result file is the sign of success.
+SHIFT_MODE_ODB := $(RESULTS)/4_2_shift_mode.odb
+
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	@rm -f $(SHIFT_MODE_ODB)
 	$(call run_orfs,do-cts,cts)
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=4_2_shift_mode \
+	  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc SHIFT_MODE_ODB=$(SHIFT_MODE_ODB),cts)
+	@test -s $(SHIFT_MODE_ODB) || { echo "shift mode stage wrote no database"; rm -f $@ $(STAMPS)/cts; exit 1; }
+	mv $(SHIFT_MODE_ODB) $@
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(call run_orfs,do-route,route)

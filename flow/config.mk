@@ -120,6 +120,8 @@ export CROSSING_OFFSET         = 30
 export CROSSING_TOLERANCE      = 10
 export CLOCK_ROOT_CELL         = BUFx16f_ASAP7_75t_SL
 export MACRO_BUFFER_CELL       = BUFx12f_ASAP7_75t_SL
+export LEAF_BUFFER_CELL        = BUFx12f_ASAP7_75t_SL
+export CLOCK_PIN_SLEW          = 50
 export CLOCK_DELAY_CELL        = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_LIMIT       = 16
 
@@ -138,6 +140,7 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_gate.tcl
 export CLOCK_ROUTING_LAYERS    = M5-M7
 export M2_ROUTING_ADJUSTMENT   = 0.5
+export ROUTE_SLEW_MARGIN       = 15
 
 # Detailed routing starts only from a global route without overflow whose
 # setup slack at the slow corner is at least ROUTE_GATE_SLACK (ps).

@@ -42,6 +42,50 @@ foreach mux [clock_muxes] {
     -location [list [to_um $x] [to_um [expr { $y + 270 }]]] -buffer_name clock_root -net_name clock_root_net
 }
 
+# ----------------------------------------------------------------------------
+# Registers on trunks
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a lone register on a trunk that spans much of
+# the core, and its clock pin then sees the slow far end of that net (152 ps
+# at TT against 60). Each register on a trunk whose clock slew at the slow
+# corner exceeds CLOCK_PIN_SLEW gets a leaf buffer of its own. Those with a
+# sharp edge stay, because each buffer costs the tree some latency.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set moved 0
+foreach mux [clock_muxes] {
+  foreach item [lindex [tree_nets $mux] 0] {
+    set net [lindex $item 0]
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+        lappend registers $iterm
+      } else {
+        incr branches
+      }
+    }
+    if { $branches == 0 } {
+      continue
+    }
+    foreach iterm $registers {
+      if { [get_property [iterm_pin $iterm] slew_max] <= $::env(CLOCK_PIN_SLEW) } {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      insert_buffer -buffer_cell $::env(LEAF_BUFFER_CELL) -net [$net getName] -load_pins [iterm_pin $iterm] \
+        -location [list [to_um $x] [to_um $y]] -buffer_name trunk_leaf -net_name trunk_leaf_net
+      incr moved
+    }
+  }
+}
+puts "trunk registers: $moved given a leaf buffer"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

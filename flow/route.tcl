@@ -13,6 +13,11 @@ set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
 # M4, which had room to spare.
 set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
 
+# The repair after global routing meets the Liberty slew limit on global
+# route parasitics, and detailed wires then left nine pins up to 10% over it
+# at sign-off. It keeps ROUTE_SLEW_MARGIN (%) in hand.
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+
 # Congestion reports of an earlier run would be read by the gate after it
 foreach name {congestion.rpt congestion_post_repair_design.rpt congestion_post_repair_timing.rpt
               congestion_post_recover_power.rpt} {
