@@ -28,8 +28,8 @@ data or miss a port budget in silicon, and minor otherwise.
 ====== ============================================ ========= ============================================ ==============================================
 Item   Failing case                                 Severity  Fix                                          Cover
 ====== ============================================ ========= ============================================ ==============================================
-DR-1   The divider powers up in one of four         serious   ``div_align`` loads both divider flops on    Bench run ``divider``. The four-state
-       states. With clk_q two clk cycles off the              the agreed edge (specification 6.2). No      simulation starts with the divider unknown.
+DR-1   The divider powers up in one of four         serious   ``div_align`` sets both divider flops to     Bench run ``divider``. The four-state
+       states. With clk_q two clk cycles off the              the agreed phase (specification 6.2). No     simulation starts with the divider unknown.
        display engine, ``pix_data`` fails its                 functional reset touches the divider, and
        budget by about 0.40 ns while static timing            ``test_mode`` holds it.
        reports a pass. The four-state simulation
@@ -70,8 +70,8 @@ R2-2   Asynchronous reset assertion reaches the     serious   Every reset pin is
 R2-3   Width and height have no defined point of    serious   Captured when the ``tuser`` beat is          Bench run ``registers`` with case
        effect, so a write for the next surface                accepted and carried with every tile row     ``size_change``.
        cuts the lines of the one still draining.              (specification 3, interface 5.2).
-R2-4   ``div_align`` names no edge and has no       serious   The sampling edge is the common rising       Bench run ``divider``. The input delay of
-       budget, so the divided clocks can sit one              edge (specification 6.2), and the port       ``div_align`` in the constraints, timed at
-       clk cycle off the neighbours.                          has input delays of 0.10 to 0.50 ns          sign-off.
-                                                              against ``clk`` (interface 2).
+R2-4   ``div_align`` names no edge and has no       serious   The sampling edge is phase 0 of both         Bench run ``divider``. The input delay of
+       budget, so the divided clocks can sit one              divided clocks (specification 6.2), and the  ``div_align`` in the constraints, timed at
+       clk cycle off the neighbours.                          port has input delays of 0.10 to 0.50 ns     sign-off, with its capture register on the
+                                                              against ``clk`` (interface 2).               clk tree.
 ====== ============================================ ========= ============================================ ==============================================

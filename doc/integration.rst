@@ -21,7 +21,9 @@ within the skew that their budgets leave.
 The dividers of the block and of its neighbours must rise on the same clk
 edge. The SoC clock controller therefore drives ``div_align`` high for one
 clk cycle, synchronous to clk, to all dividers at once. The clk edge that
-samples the pulse is a rising edge of clk_h and of clk_q in every divider.
+samples the pulse is phase 0 of clk_h and clk_q in every divider. The
+block's divider takes the pulse through a capture register and runs in that
+phase from the next edge on (specification 6.2).
 ``div_align`` must meet an input delay of at most 0.50 ns and at least
 0.10 ns, counted from the mean arrival of clk at the block's registers. The pulse must be given after
 power-up and before any reset is released, and again after any event that

@@ -208,7 +208,10 @@ behaviour through a reset is as follows.
 8. Clock alignment
 ==================
 
-The divider flops sample ``div_align`` on each clk edge. The edge that
-samples 1 is the edge on which clk_h and clk_q both rise, and from there clk_h
-rises every second clk edge and clk_q every fourth. The pulse is one clk
-cycle long. Until the first pulse the divided clocks have an undefined phase.
+A register on the clk tree samples ``div_align`` on each clk edge. The edge
+that samples 1 is phase 0, on which clk_h and clk_q rise together in the
+agreed schedule. From the next edge on, clk_h rises every second clk edge and
+clk_q every fourth, counted from that edge. The pulse is one clk cycle long.
+On the sampling edge the divided clocks still follow their old phase, and on
+the next edge clk_q rises if it was low (specification 6.2). Until the first
+pulse the divided clocks have an undefined phase.

@@ -319,12 +319,19 @@ This costs at most one cycle of the faster clock on each crossing.
 
 The fetch DMA, fabric and display engine divide the same PLL branch. The SoC
 clock controller aligns all the dividers with one pulse on ``div_align``,
-synchronous to clk. The clk edge that samples ``div_align = 1`` loads
-``h = 1`` and ``q = 1``, so clk_h and clk_q both rise on that same edge and
-run free from there. ``div_align`` must be high for exactly one clk cycle, and
-reaches the divider flops with the budget given in the interface
-specification. Until the first pulse the phase is undefined, so the SoC pulses
-``div_align`` before it releases the resets.
+synchronous to clk. The clk edge that samples ``div_align = 1`` is phase 0,
+the edge on which clk_h and clk_q rise together. From the next edge on both
+clocks run free in that phase, so clk_h rises on every second clk edge after
+it and clk_q on every fourth. ``div_align`` must be high for exactly one clk
+cycle, and meets the budget given in the interface specification.
+
+The pulse is taken by a register on the clk tree, because the divider flops
+sit at the root of that tree, some 270 ps ahead of the other port registers.
+The divider therefore sees the pulse one edge later and then loads its
+phase-1 state (``h = 0``, ``q = 1``). On the sampling edge itself the divider
+still steps in its old phase, and on the edge after it clk_q rises if it was
+low. These are the only irregular edges. Until the first pulse the phase is
+undefined, so the SoC pulses ``div_align`` before it releases the resets.
 
 6.3 Modes
 ---------
@@ -525,12 +532,20 @@ Divided edge against coincident clk edge        80 ps   +30 ps
 =============================================== ======= =======
 
 The divider flops, their buffers and the three clock muxes sit beside the
-``clk`` pin. The clk tree carries about 30 ps more than the divided trees
-ahead of their muxes, so that the sinks of all three domains align. The trees
-use the M5 and M6 clock RC and strong buffers, with double width and double
-spacing on the trunks. The row buffer clock pins hang on the clk_h register
-tree, at most 30 ps early, which helps the macro input hold and the read path
-while the domain stays within 80 ps.
+``clk`` pin. Delay cells behind the clk mux balance the divider's delay, so
+that the sinks of clk_h and clk_q lie 30 ps behind those of clk at the
+crossings. The trees use the M5 and M6 clock RC and strong buffers. Trunks
+are routed at double spacing but minimum width, because the kit's width
+tables allow no width between the minimum and five times it. A register that
+the tree builder leaves on a trunk gets a leaf buffer of its own when its
+clock slew at SS exceeds 50 ps. The row buffer clock pins hang on the clk_h
+register tree, at most 30 ps early, which helps the macro input hold and the
+read path while the domain stays within 80 ps.
+
+In mode shift, scan_clk enters all three muxes directly, without the
+divider. Delay cells on scan_clk ahead of the clk_h and clk_q muxes stand in
+for it, so the divided trees lie about 30 ps behind clk in that mode too.
+They sit on the muxes' test inputs, which mode func never selects.
 
 Insertion delay, skew with the macro clock pins, and the edge alignment at
 the crossing registers are measured on the routed layout at every corner and
