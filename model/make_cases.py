@@ -246,6 +246,56 @@ def hand_pick(rng):
 
 
 # ----------------------------------------------------------------------------
+# Plane counts
+# ----------------------------------------------------------------------------
+
+def plane_count(word, pred):
+    block = model.parse_block(word, pred)
+    if block.lp == model.NO_PLANE:
+        return 0
+    return model.PLANES - block.nz - block.lp
+
+
+def planes_word(rng, pred, planes):
+    """A word that decodes exactly the given number of planes. Empty top
+    planes cost one bit each, so both headers and content vary widely."""
+    for _ in range(20000):
+        nz = rng.choice([n for n in range(model.PLANES) if model.PLANES - n >= planes])
+        bits = model.header_bits(nz, pred)
+        significant = [False] * model.SAMPLES
+        pending = model.SAMPLES
+        for plane in range(model.PLANES - 1 - nz, -1, -1):
+            if len(bits) + 17 + pending > model.BLOCK_BITS:
+                break
+            waiting = [i for i in range(model.SAMPLES) if not significant[i]]
+            new = []
+            if waiting and rng.random() < 0.5:
+                new = rng.sample(waiting, min(len(waiting), rng.choice([1, 1, 2])))
+            bits.append(1 if new else 0)
+            if new:
+                bits += [1 if i in new else 0 for i in waiting]
+                bits += [rng.getrandbits(1) for _ in new]
+            bits += [rng.getrandbits(1) for i in range(model.SAMPLES) if significant[i]]
+            for i in new:
+                significant[i] = True
+            pending -= len(new)
+        word = sum(bit << position for position, bit in enumerate(bits))
+        if plane_count(word, pred) == planes:
+            return word
+    raise AssertionError("no word with %d planes for predictor %d" % (planes, pred))
+
+
+# Decoded planes of every block in each tile row of the plane-count case
+ROW_PLANES = [6, 7, 8, 7, 6, 8]
+
+
+def planes_pick(rng):
+    def pick(tile_row, column, pred):
+        return "word", planes_word(rng, pred, ROW_PLANES[tile_row])
+    return pick
+
+
+# ----------------------------------------------------------------------------
 # Case list
 # ----------------------------------------------------------------------------
 
@@ -275,6 +325,8 @@ def make_all():
 
     cases.append(Case("small", [encoded_surface(natural_surface(random.Random(801 + i), 64, 8))
                                 for i in range(4)]))
+
+    cases.append(Case("planes", [chosen_surface(16, len(ROW_PLANES), planes_pick(random.Random(909)))]))
     return cases
 
 
@@ -497,6 +549,23 @@ def check_coverage(case):
         raise AssertionError("random_blocks misses %s" % sorted(wanted - seen))
 
 
+def check_planes(case):
+    """Every block of a tile row of the planes case decodes its row's count."""
+    surface = case.surfaces[0]
+    words, _ = contexts(surface)
+    above = [None] * len(words[0])
+    for tile_row, row in enumerate(words):
+        counts = set()
+        for column, word in enumerate(row):
+            pred = model.FIXED_PRED if tile_row == 0 else model.predictor(above[column])
+            counts.add(plane_count(word, pred))
+            _, nz, lp = model.decode_block(word, pred)
+            above[column] = (nz, lp)
+        if counts != {ROW_PLANES[tile_row]}:
+            raise AssertionError("planes: tile row %d decodes %s planes, not %d"
+                                 % (tile_row, sorted(counts), ROW_PLANES[tile_row]))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -510,6 +579,7 @@ def main():
         check_case(case, text)
         files.update(text)
     check_coverage(next(case for case in cases if case.name == "random_blocks"))
+    check_planes(next(case for case in cases if case.name == "planes"))
     notes = check_sensitivity(cases)
 
     total = sum(len(text) for text in files.values())
