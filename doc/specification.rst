@@ -186,7 +186,13 @@ samples, pointer update) closes in one clk cycle. Sign placement, magnitude
 update and truncation bookkeeping follow one cycle behind it. An engine is
 busy with a block for at most 9 clk cycles, the header cycle and up to eight
 plane cycles. It hands the result over in the following cycle, which may
-overlap the header cycle of its next block.
+overlap the header cycle of its next block. A queued block is loaded on the
+clk edge that ends the last cycle of the previous block when that edge falls
+between two clk_h edges, and on the next clk edge otherwise. With its next
+block queued and its results taken in time, an engine therefore starts a
+block of P decoded planes every P + 1 clk cycles when P is odd and every
+P + 2 when P is even, which is 8 cycles for six or seven planes and 10 for
+eight.
 
 Tile assembly collects the four blocks of each tile and releases tiles in
 arrival order. For each tile it forms the context word for the RAM and for
