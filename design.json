@@ -70,7 +70,8 @@
       "+test=malformed",
       "+test=registers",
       "+test=divider",
-      "+test=two_surfaces"
+      "+test=two_surfaces",
+      "+test=planes"
     ]
   },
   "spec": "doc/specification.rst",

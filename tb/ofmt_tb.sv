@@ -30,6 +30,7 @@ module ofmt_tb;
   localparam int RESET_CYCLES    = 32;
   localparam longint HISTORY     = 1024;
   localparam int MAX_ERRORS      = 30;
+  localparam int RATE_FROM       = 9;
 
   localparam int DOM_CLK         = 0;
   localparam int DOM_H           = 1;
@@ -76,6 +77,7 @@ module ofmt_tb;
     CK_ENABLE_STOP,
     CK_STATUS,
     CK_SURFACES,
+    CK_ENGINE_RATE,
     CK_COUNT
   } check_t;
 
@@ -115,6 +117,7 @@ module ofmt_tb;
       CK_ENABLE_STOP: return "enable_stop";
       CK_STATUS:      return "status";
       CK_SURFACES:    return "surfaces";
+      CK_ENGINE_RATE: return "engine_rate";
       default:        return "unknown";
     endcase
   endfunction
@@ -983,6 +986,8 @@ module ofmt_tb;
   int       presented_index   = -1;
   int       row_accept_q [int];
   longint   last_accept_c     = -1;
+  bit       record_accepts    = 1'b0;
+  longint   accept_cycles [$];
 
   bit       q_stalled         = 1'b0;
   logic [129:0] q_stalled_word;
@@ -1100,6 +1105,7 @@ module ofmt_tb;
     beat = axis_current;
     in_accepted++;
     last_accept_c = cycle + 1;
+    if (record_accepts) accept_cycles.push_back(cycle + 1);
     if (beat.opens) begin
       opens_accepted++;
       surface_open = 1'b1;
@@ -1702,6 +1708,110 @@ module ofmt_tb;
     load_case("wide");
     stream_case(40000);
     expect_idle_registers(4, case_error);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Engine rate
+  // --------------------------------------------------------------------------
+
+  // An engine with its next block queued starts a block of P planes every
+  // P + 1 clk cycles rounded up to an even count.
+  function automatic int block_period(int planes);
+    return 2 * ((planes + 2) / 2);
+  endfunction
+
+  // Decoded planes of the blocks of tile row r of surface s, or -1 when the
+  // blocks of the row differ
+  function automatic int row_planes(int s, int r, ref int above_nz [1024], ref int above_lp [1024]);
+    int per_row;
+    int planes;
+    planes  = -2;
+    per_row = 2 * (surf_width_m1[s] + 1);
+    for (int column = 0; column < 4 * (surf_width_m1[s] + 1); column++) begin
+      logic [63:0]  word;
+      logic [127:0] samples;
+      int           pred;
+      int           nz;
+      int           lp;
+      int           count;
+      word  = in_mem[surf_in_first[s] + r * per_row + column / 2][64 * (column % 2) +: 64];
+      pred  = (r == 0 || above_lp[column] == 15) ? 4 : above_nz[column];
+      decode_block(word, pred, samples, nz, lp);
+      count = (lp == 15) ? 0 : 8 - nz - lp;
+      above_nz[column] = nz;
+      above_lp[column] = lp;
+      if (planes == -2) planes = count;
+      else if (planes != count) planes = -1;
+    end
+    return planes;
+  endfunction
+
+  // Each tile row goes in alone with a bank free and the input offered on
+  // every clk_h edge, so the engines set the pace once the first beats have
+  // filled them, their slots and the input buffer. The time from beat
+  // RATE_FROM to the last beat of a row then scales with the block period of
+  // its plane count. The scale comes from the first row, because the engine
+  // count is not visible at the pins.
+  task automatic test_planes();
+    int rows;
+    int per_row;
+    int planes [64];
+    int span [64];
+    int above_nz [1024];
+    int above_lp [1024];
+    bit odd_seen;
+    bit other_seen;
+    require(CK_OUT_BEAT);
+    require(CK_LATENCY);
+    require(CK_ENGINE_RATE);
+    bring_up();
+    enable_input();
+    load_case("planes");
+    rows    = surf_height_m1[0] + 1;
+    per_row = 2 * (surf_width_m1[0] + 1);
+    if (rows > 64 || per_row <= RATE_FROM + 1) fatal_case("case does not fit the rate check");
+    for (int r = 0; r < rows; r++) begin
+      planes[r] = row_planes(0, r, above_nz, above_lp);
+      if (planes[r] < 0) fatal_case($sformatf("blocks of tile row %0d differ in plane count", r));
+    end
+
+    set_size(0);
+    for (int r = 0; r < rows; r++) begin
+      accept_cycles.delete();
+      record_accepts = 1'b1;
+      queue_output(0, r, r + 1, row_serial, 1'b1);
+      queue_input(0, surf_in_first[0] + r * per_row, surf_in_first[0] + (r + 1) * per_row, row_serial);
+      wait_drain(20000);
+      record_accepts = 1'b0;
+      if (accept_cycles.size() != per_row) begin
+        report($sformatf("tile row %0d: %0d beats accepted, expected %0d", r, accept_cycles.size(), per_row));
+        span[r] = 0;
+      end else begin
+        span[r] = int'(accept_cycles[per_row - 1] - accept_cycles[RATE_FROM]);
+      end
+      tick(8);
+    end
+    row_serial += rows;
+    surface_serial++;
+
+    // Rows against the first
+    odd_seen   = 1'b0;
+    other_seen = 1'b0;
+    for (int r = 1; r < rows; r++) begin
+      int expected;
+      expected = span[0] * block_period(planes[r]) / block_period(planes[0]);
+      if (planes[r] % 2 == 1) odd_seen = 1'b1;
+      if (block_period(planes[r]) != block_period(planes[0])) other_seen = 1'b1;
+      $display("INFO planes: tile row %0d, %0d planes, beats %0d to %0d in %0d clk cycles, expected %0d", r,
+               planes[r], RATE_FROM, per_row - 1, span[r], expected);
+      if (!check(CK_ENGINE_RATE, span[r] >= expected - 2 && span[r] <= expected + 2))
+        report($sformatf("tile row %0d of %0d-plane blocks took %0d clk cycles from beat %0d, expected %0d as row 0 of %0d-plane blocks sets",
+                         r, planes[r], span[r], RATE_FROM, expected, planes[0]));
+    end
+    if (!odd_seen || !other_seen) report("planes case needs rows of odd plane count and of another block period");
+    $display("INFO planes: row 0, %0d planes, %0d clk cycles; worst row latency %0d clk_q cycles", planes[0], span[0],
+             worst_latency);
+    expect_idle_registers(1, 0);
   endtask
 
   task automatic test_two_surfaces();
@@ -2350,6 +2460,7 @@ module ofmt_tb;
       "registers":    test_registers();
       "divider":      test_divider();
       "two_surfaces": test_two_surfaces();
+      "planes":       test_planes();
       default:        report($sformatf("unknown test %s", test_name));
     endcase
     tick(20);
