@@ -80,8 +80,9 @@ Five mutants survived that run.
 ============
 
 Better bench checks were then written for the five survivors (commit after
-15ac600, run S04). Two are now caught and three still survive, as the
-following table lists.
+15ac600, run S04), and caught two of them. A later run, ``planes``, catches a
+third. The outcome of each survivor of run S04 is listed in the following
+table.
 
 ====== ========================================= ==========================================
 Mutant Change                                    Outcome
@@ -94,18 +95,66 @@ Mutant Change                                    Outcome
 21     clk-side phase copy of clk_h inverted     caught by ``resets``: ``s_axis_tready``
                                                  falls at E3 of a reset of ``rst_n`` alone
 90     engine flush stuck at 0 in its loop       survives: the loop ends by itself within
-       control                                   8 clk cycles, while a flush of minimum
-                                                 length lasts about 40
-107    engine loop end condition stuck           survives: after an odd number of planes
-                                                 the engine starts its next block 2 clk
-                                                 cycles later; row latency moves from 10
-                                                 to 12 clk_q cycles at most and the output
-                                                 rate is unchanged, and no specified limit
-                                                 is broken
+       control                                   8 clk cycles, while a flush within the
+                                                 specification lasts 32 clk cycles or more
+107    engine loop end condition stuck           caught by ``planes``: tile rows of
+                                                 seven-plane blocks take 110 clk cycles
+                                                 from beat 9 to their last beat instead of
+                                                 88, as long as rows of eight planes
 109    readout issue condition stuck             caught by ``gaps``: an empty output cycle
                                                  after a stall with three beats of a tile
                                                  row left
 ====== ========================================= ==========================================
 
-Mutant 107 is a real loss of input rate that the specification sets no limit
-for. It stays listed as a weakness of the bench.
+Mutant 107 delayed the next block of an engine by 2 clk cycles after an odd
+number of planes. The output rate stayed the same and the row latency stayed
+within 16 clk_q cycles, and the specification only bounded the block period
+at 10 clk cycles, so no check could fail. Section 4.1 of the specification
+now gives the period exactly, as the header cycle and the plane cycles
+rounded up to an even count. The run ``planes`` feeds the tile rows of a case
+of six, seven and eight planes a block one at a time, with a bank free and a
+beat offered on every clk_h edge, so that the engines set the input pace. The
+time from beat 9 to the last beat of each row must then scale with the block
+period of its plane count, within 2 clk cycles. The first row, of six planes,
+sets the scale, because the engine count is not visible at the pins. The
+other five rows are checked in each run, with the results listed in the
+following table.
+
+======== ====== ============ ============ ================================
+Tile row Planes Block period Expected     Measured
+======== ====== ============ ============ ================================
+1, 3     7      8 clk        88 clk       88 clk, 110 clk with mutant 107
+4        6      8 clk        88 clk       88 clk
+2, 5     8      10 clk       110 clk      110 clk
+======== ====== ============ ============ ================================
+
+Mutant 90 lets the plane loop of engine 3 run on through a flush. The flush
+still clears the update stage, the result handshake and the slot handshake,
+so the loop only moves registers of the plane datapath, which the next
+header cycle overwrites. A flush lasts at least as long as the shortest reset
+allowed, 8 clk_q cycles (32 clk cycles), and the loop ends within 8, so no
+pin can show the mutant under any input that the specification allows.
+Pulses of 1 to 16 clk cycles on ``rst_n`` alone at each clk phase, tried in a
+scratch bench outside the repository, showed it only after a pulse of 2
+cycles at one phase. Such pulses break the specification, and after 6 of the
+12 pulses of 1 to 3 cycles the correct RTL decodes the next surface wrongly
+as well, so no check was added for it.
+
+The counts of the mutant run with ``planes`` in the bench (``signoff run
+signoff/ofmt.toml --only mutants``) are compared with run S04 in the following
+table. In the draw of that run the loop-end mutant is number 108, and the
+survivors are 12 and 90.
+
+======================= ============================ ============================
+Check                   Run S04                      With ``planes``
+======================= ============================ ============================
+bench, RTL as written   11 of 11 pass                12 of 12 pass
+mutants, all modules    29 of 30 caught (26 needed)  29 of 30 caught (26 needed)
+mutants, control logic  18 of 20 caught (14 needed)  19 of 20 caught (14 needed)
+coverage                pass, lines 100%,            pass, lines 100%,
+                        branches 98.3%               branches 98.3%
+======================= ============================ ============================
+
+Mutant 12 stays listed as a weakness of the bench, since no run of the RTL in
+mode shift reaches a pin from the clk domain. Mutant 90 stays listed as logic
+that no input within the specification reaches.
