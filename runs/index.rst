@@ -46,6 +46,9 @@ S05     a182be2  all others, on F01, in     FAIL: slack (hold in mode shift), cl
                                             applicable (record F01)
 S06     a182be2  full run from make         FAIL: slack (hold in mode shift), clocks,
                  signoff (F02)              electrical; setup +93.4 ps (record F02)
+S07     54918f6  design, bench, coverage,   PASS; 12 runs with ``planes``, mutants
+                 mutants                    29 of 30 and 19 of 20, coverage lines
+                                            100%, branches 98.3% (record M01)
 ======= ======== ========================== ==========================================
 
 3. Own checks
