@@ -125,11 +125,17 @@ export CLOCK_PIN_SLEW          = 50
 export CLOCK_DELAY_CELL        = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_LIMIT       = 16
 
-# Port buffer of scan_en, ahead of its buffer tree
-export SCAN_ENABLE_CELL        = BUFx12f_ASAP7_75t_L
+# Port buffers, and the slew margin of the scan enable tree (%)
+export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_SLEW_MARGIN = 30
 
 # Margins in ps, the Liberty unit
 export HOLD_SLACK_MARGIN       = 15
+
+# Mode shift (flow/shift_mode.tcl): hold margin from the scan inputs (ps)
+# and the delay cell that gives it
+export SCAN_IN_HOLD_MARGIN     = 80
+export SCAN_IN_DELAY_CELL      = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing

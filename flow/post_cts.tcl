@@ -43,6 +43,38 @@ foreach mux [clock_muxes] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port needs a buffer between it and the logic. The flow
+# buffers the ports before the scan chains exist, and skips clk and the
+# inputs held by case analysis, so those are buffered here. Tied outputs
+# never switch and keep their tie cell. On clk the buffer is also the tree
+# that the divider flops must have ahead of them.
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    set loads [$net getITerms]
+    if { [llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      continue
+    }
+  } else {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+  }
+  set cell [expr { [$bterm getName] in {clk scan_clk} ? $::env(CLOCK_ROOT_CELL) : $::env(PORT_BUFFER_CELL) }]
+  insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_buffer_net
+  lappend buffered [$bterm getName]
+}
+puts "port buffers: [llength $buffered] ports, [join $buffered { }]"
+
+# ----------------------------------------------------------------------------
 # Registers on trunks
 # ----------------------------------------------------------------------------
 
@@ -254,13 +286,12 @@ close $report
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop straight from its pin. Both modes hold it
-# by case analysis, so no repair buffers it. The case is lifted while a port
-# buffer and a buffer tree are built, and comes back with the constraints.
+# scan_en reaches every scan flop from its port buffer. Both modes hold it
+# by case analysis, so no later repair looks at its slew. The case is lifted
+# while its buffer tree is built, with SCAN_ENABLE_SLEW_MARGIN (%) kept for
+# the routed wires, and comes back with the constraints.
 unset_case_analysis [get_ports scan_en]
-insert_buffer -buffer_cell $::env(SCAN_ENABLE_CELL) -net scan_en \
-  -buffer_name scan_enable -net_name scan_enable_net
-repair_design_helper
+repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN) -cap_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -14,7 +14,8 @@
 #      divided trees CROSSING_OFFSET behind clk in mode shift too, as in
 #      mode func; they sit on the mux's test input, which mode func never
 #      selects;
-#   2. hold repair at both corners with HOLD_SLACK_MARGIN;
+#   2. hold repair at both corners with HOLD_SLACK_MARGIN, and
+#      SCAN_IN_HOLD_MARGIN on the paths from the scan inputs;
 #   3. every cell added here is set dont_touch, so that the repair of mode
 #      func after global routing, which cannot see mode shift, keeps them.
 # It reads 4_cts.odb and writes the database to SHIFT_MODE_ODB.
@@ -28,10 +29,17 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+# with the mode's case on scan_en every register behind an engine clock gate
+# would be untimed here. The case is lifted in this session only. Sign-off
+# keeps it and times those registers.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -111,16 +119,62 @@ foreach clock {clk clk_h clk_q} {
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+
+# scan_in counts from the mean arrival of scan_clk, while the first flop of a
+# chain may sit at the late end of its tree. Extraction put that flop 57 ps
+# after the mean at SS in run F03, where the placement estimate gave much
+# less, so three chains missed hold by up to 44.7 ps after a repair to 15 ps.
+# Each scan input keeps SCAN_IN_HOLD_MARGIN (ps), with delay cells just
+# ahead of the first flop.
+foreach port [get_ports scan_in*] {
+  for { set step 0 } { $step < $::env(CLOCK_DELAY_LIMIT) } { incr step } {
+    set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+    if { $path eq "" } {
+      utl::error FLW 951 "No hold path starts at [get_full_name $port]."
+    }
+    set slack [get_property $path slack]
+    set endpoint [get_property $path endpoint]
+    puts $report [format "scan input %-12s hold slack %6.1f ps to %s" [get_full_name $port] $slack \
+      [get_full_name $endpoint]]
+    if { $slack >= $::env(SCAN_IN_HOLD_MARGIN) } {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $endpoint]
+    lassign [iterm_centre $iterm] x y
+    insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [[$iterm getNet] getName] \
+      -load_pins $endpoint -location [list [to_um $x] [to_um $y]] \
+      -buffer_name scan_in_delay -net_name scan_in_delay_net
+    estimate_parasitics -placement
+  }
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# The new cells' supply pins join the rails. global_connect skips cells
+# that are dont_touch, so it runs first.
+global_connect
+
 set kept 0
+set unpowered 0
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        incr unpowered
+      }
+    }
     $inst setDoNotTouch 1
     incr kept
   }
+}
+if { $unpowered } {
+  utl::error FLW 952 "$unpowered supply pins of cells added in mode shift are on no net."
 }
 puts $report "cells added in mode shift, set dont_touch: $kept"
 puts "shift mode: $kept cells added and set dont_touch"
