@@ -23,6 +23,7 @@ R01     3f42b58  synthesis          \-       \-     \-     \-         \-    \-  
 P01     6ab1fbd  legalized place    +160     0      \-     0.099      \-    5,209      39,724
 F01     a182be2  GDS                +115     0      +0.3   0          0     5,765      46,864
 F02     a182be2  GDS, make signoff  +36      0      +5.4   0          0     5,846      47,758
+F03     2c96dcc  GDS, make signoff  +75      0      +5.9   0          0     5,838      46,865
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -49,6 +50,9 @@ S06     a182be2  full run from make         FAIL: slack (hold in mode shift), cl
 S07     54918f6  design, bench, coverage,   PASS; 12 runs with ``planes``, mutants
                  mutants                    29 of 30 and 19 of 20, coverage lines
                                             100%, branches 98.3% (record M01)
+S08     2c96dcc  full run from make         FAIL: grid, ir, clocks (tree), electrical,
+                 signoff (F03)              hold in mode shift; port skew and clock
+                                            slew now pass (record F03)
 ======= ======== ========================== ==========================================
 
 3. Own checks
