@@ -23,7 +23,7 @@ R01     3f42b58  synthesis          \-       \-     \-     \-         \-    \-  
 P01     6ab1fbd  legalized place    +160     0      \-     0.099      \-    5,209      39,724
 F01     a182be2  GDS                +115     0      +0.3   0          0     5,765      46,864
 F02     a182be2  GDS, make signoff  +36      0      +5.4   0          0     5,846      47,758
-F03     2c96dcc  GDS, make signoff  +75      0      +5.9   0          0     5,838      46,865
+F03     2c96dcc  GDS, make signoff  +113     0      +5.9   0          0     5,838      46,865
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
