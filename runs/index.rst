@@ -62,3 +62,21 @@ The four-state simulation (``scripts/sim_fourstate.sh``) passed at commit
 3f42b58, with every control output known in the 200 clk cycles after reset.
 Run once with the ``div_align`` pulse removed from its stimulus, it failed on
 all 200 cycles, because the divider then never leaves the unknown state.
+
+4. RTL freeze
+=============
+
+The RTL is frozen at commit 14080cb. Its last change, the capture register
+of ``div_align`` on the clk tree, was asked for by run F02's clocks check:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.2654 ns (at most 0.0625),
+   u_clocks.div_q$_SDFFCE_PP1N_/CLK at 0.02323, mean 0.2886;
+   2 of 2 port registers over
+
+Run F03 confirmed the fix, with every port register within the limit at
+SS, TT and FF. From the freeze on, CI runs the bench with coverage (lines
+100%, branches 98.3%) and the mutants at every landing, and an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
