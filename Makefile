@@ -79,10 +79,11 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	  flow/shift_mode.tcl flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/stage_report.tcl,Routing)
+	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/eco.tcl flow/cuts.tcl \
+	  flow/stage_report.tcl,Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
+	$(call write_stamp,$< flow/cuts.tcl flow/final.tcl flow/stage_report.tcl,Finishing)
 
 $(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
 	$(call write_stamp,$< flow/gds_pins.py,Finishing)
@@ -116,8 +117,16 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	@test -s $(SHIFT_MODE_ODB) || { echo "shift mode stage wrote no database"; rm -f $@ $(STAMPS)/cts; exit 1; }
 	mv $(SHIFT_MODE_ODB) $@
 
+# Routing ends with a slew repair on the extracted layout (flow/eco.tcl),
+# whose database then stands as 5_route.odb.
+ECO_ODB := $(RESULTS)/5_4_eco.odb
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route
+	@rm -f $(ECO_ODB)
 	$(call run_orfs,do-route,route)
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB),route)
+	@test -s $(ECO_ODB) || { echo "ECO stage wrote no database"; rm -f $@ $(STAMPS)/route; exit 1; }
+	mv $(ECO_ODB) $@
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(call run_orfs,do-finish,final)

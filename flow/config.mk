@@ -152,8 +152,12 @@ export ROUTE_SLEW_MARGIN       = 15
 # setup slack at the slow corner is at least ROUTE_GATE_SLACK (ps).
 export ROUTE_GATE_SLACK        = -20
 
+# Rounds of driver swaps on the routed database (flow/eco.tcl)
+export ECO_ROUNDS              = 3
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/cuts.tcl
 export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/final.tcl
