@@ -24,6 +24,7 @@ P01     6ab1fbd  legalized place    +160     0      \-     0.099      \-    5,20
 F01     a182be2  GDS                +115     0      +0.3   0          0     5,765      46,864
 F02     a182be2  GDS, make signoff  +36      0      +5.4   0          0     5,846      47,758
 F03     2c96dcc  GDS, make signoff  +113     0      +5.9   0          0     5,838      46,865
+F04     6a1f338  GDS, make signoff  +112     0      +0.3   0          0     5,887      47,529
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -53,6 +54,9 @@ S07     54918f6  design, bench, coverage,   PASS; 12 runs with ``planes``, mutan
 S08     2c96dcc  full run from make         FAIL: grid, ir, clocks (tree), electrical,
                  signoff (F03)              hold in mode shift; port skew and clock
                                             slew now pass (record F03)
+S09     6a1f338  full run from make         FAIL: electrical, 2 pins over the slew
+                 signoff in a clean clone   limit; every other check passes or is
+                 (F04)                      not applicable (record F04)
 ======= ======== ========================== ==========================================
 
 3. Own checks
