@@ -11,46 +11,71 @@ eight-macro double-buffered row buffer).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F01 (the first routed pass, same RTL): the row buffer row flush with
-the north edge in facing pairs, the context RAM at the west edge, the logic
-in the south band, and the signal wiring on M3 to M7. It was made with
-`IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the final
-database.
+The picture shows the routed design of run F04 (commit 6a1f338): the row
+buffer row flush with the north edge in facing pairs, the context RAM at the
+west edge, the logic in the south band, and the signal wiring on M3 to M7.
+It was made with `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by
+`flow/image.tcl` from the final database.
 
-**The design is not signed off.** The RTL, bench, constraints and the flow
-from synthesis to GDS are in place, and `make signoff` has run end to end
-from an empty build folder (run F02, files of commit a182be2). Its verdict is
-SIGNOFF FAIL: hold in mode shift, the divider flops as the port registers of
-`div_align`, one clock pin's slew at TT and 9 pins over the slew limit are
-open, each listed with its figure in `signoff/pending`. Every other check of
-the sign-off command and every script of the project passes.
+**The design is not signed off.** `make signoff` ran end to end in a clean
+clone of commit 6a1f338 (run F04, 68 min on 8 threads). Its verdict was
+SIGNOFF FAIL on one item: 2 pins over the 0.32 ns slew limit (worst
+0.357 ns), listed in `signoff/pending`. Every other check of the sign-off
+command and every script of the project passed, in both modes and at SS, TT
+and FF. A stage that swaps the driver of such a pin to SLVT on the routed
+database was added after F04 and is under test in run F05. The RTL is frozen
+at commit 14080cb (`runs/index.rst`, section 4).
 
 ## Targets and results
 
 The targets of the specification and the measured figures are listed below.
-Each figure names its run (records in `runs/`) and the commit it came from.
-F02 is the `make signoff` run with the files of commit a182be2 (RTL of
-commit 15ac600); S04 is the sign-off function run at commit b03e30e.
+Each figure names its run (records in `runs/`). F04 is the `make signoff`
+run of commit 6a1f338 in a clean clone; S07 is the sign-off function run at
+commit 54918f6.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S04, RTL | met at RTL |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | S04, RTL | met at RTL |
-| Setup, 5% OCV, both modes | >= 0 | +93.4 ps (func, SS) | F02 | met |
-| Hold at SS and FF, both modes | >= 0 | func +7.5 ps (FF); shift -80.6 ps (SS), -48.5 ps (FF) | F02 | **missed in shift** |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +93.4 ps (clk to clk_h) at SS | F02 | met |
-| clk insertion delay | <= 350 ps | 329.0 ps at SS, 208.4 ps at FF | F02 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 373.7 ps, clk_q 339.3 ps at SS | F02 | met |
-| Skew within a domain, macros counted | <= 80 ps | 47.6 ps at SS, 50.1 ps at FF | F02 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -51.3 to +73.7 ps at SS | F02 | met |
-| SLVT share of cells | <= 32% | 11.82% | F02 | met |
-| Static IR drop per rail | <= 3% | 1.65%, feed points on M9 at 40 um | F02 | met |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | F04 | met at RTL |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | F04 | met at RTL |
+| Setup, 5% OCV, both modes | >= 0 | +112.0 ps (func, SS) | F04 | met |
+| Hold at SS and FF, both modes | >= 0 | func +6.9 ps, shift +1.6 ps (FF) | F04 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +112.0 ps (clk to clk) at SS | F04 | met |
+| clk insertion delay | <= 350 ps | 327.5 ps at SS, 211.9 ps at FF | F04 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 341.6 ps, clk_q 323.4 ps at SS | F04 | met |
+| Skew within a domain, macros counted | <= 80 ps | 36.8 ps at SS, 37.3 ps at FF | F04 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -44.2 to +45.4 ps at SS | F04 | met |
+| Signal slew | <= 0.32 ns | 2 pins at 0.353 and 0.357 ns (SS) | F04 | **missed** |
+| SLVT share of cells | <= 32% | 10.10% | F04 | met |
+| Static IR drop per rail | <= 3% | 1.63%, feed points on M9 at 40 um | F04 | met |
 | Starting utilization | 53% | 52.98% (53.47% with taps) | CI run at 52ccc8c | met |
 | Aspect ratio | 1:1 to 1.3:1 | 1.297 (203.0 x 156.6 um core) | CI run at 52ccc8c | met |
-| Placed cells | about 48,000 | 47,758 after routing, ENGINES = 4 | F02 | met |
-| DRC, LVS | clean | both pass | F02 | met |
-| Gate-level simulation, equivalence, crossings | pass | all pass | F02 | met |
-| Power in the sustained workload | reported | 29.2 mW | F02 | - |
+| Placed cells | about 48,000 | 47,529, ENGINES = 4 | F04 | met |
+| DRC, LVS | clean | both pass | F04 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | F04 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 98.3%; mutants 29 of 30, 19 of 20 | F04, S07 | met |
+| Power in the sustained workload | reported | 29.1 mW | F04 | - |
+
+## Open items
+
+The following items are open. Each failing sign-off item has a row in
+`signoff/pending`.
+
+- Two pins over the slew limit in F04, behind an RVT AO22x1. The ECO stage
+  after detailed routing swaps such drivers to SLVT; run F05 tests it.
+- `runs/signoff.csv` is not recorded, because no complete run has passed.
+- Shift hold at FF is +1.6 ps and func hold at FF +6.9 ps: met, with little
+  to spare.
+- The hand-off Liberty views have arcs only for ports timed against clk.
+  OpenSTA's `write_timing_model` writes none for ports on the generated
+  clocks clk_h and clk_q.
+- The flow's OpenSTA sessions pass no clock edge through an ICG whose SE is
+  held at 1, so the shift stage lifts the case on `scan_en` to time the
+  gated registers. The placed-database check still counts, rather than
+  fails on, the registers that `check_setup` reports unclocked in mode
+  shift. Sign-off's own constrained check passes.
+- Mutants 12 (scan clock at the clk mux, not visible in an RTL run) and 90
+  (engine flush in the loop control, not visible at the pins within the
+  specified reset length) survive (`runs/m01_mutant_baseline.rst`).
 
 ## Test command
 
@@ -61,9 +86,10 @@ coverage, mutants), the flow from synthesis to global placement, early
 sign-off of the placed database, and the floorplan and scan targets.
 `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds every stage from a clean build folder to GDS and runs
-the full sign-off with the project's own scripts. It takes hours and is not
-part of CI.
+`make signoff` rebuilds every stage from a clean build folder to GDS and the
+hand-off views, and runs the full sign-off with the project's own scripts
+(scan shift, four-state reset, clock report and path groups in both modes,
+SLVT share). It takes about 70 minutes on 8 threads and is not part of CI.
 
 ## Tools
 
