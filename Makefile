@@ -79,8 +79,8 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	  flow/shift_mode.tcl flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/eco.tcl flow/cuts.tcl \
-	  flow/stage_report.tcl,Routing)
+	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/extract.tcl flow/eco.tcl \
+	  flow/cuts.tcl flow/stage_report.tcl,Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$< flow/cuts.tcl flow/final.tcl flow/stage_report.tcl,Finishing)
@@ -117,14 +117,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	@test -s $(SHIFT_MODE_ODB) || { echo "shift mode stage wrote no database"; rm -f $@ $(STAMPS)/cts; exit 1; }
 	mv $(SHIFT_MODE_ODB) $@
 
-# Routing ends with a slew repair on the extracted layout (flow/eco.tcl),
-# whose database then stands as 5_route.odb.
-ECO_ODB := $(RESULTS)/5_4_eco.odb
+# Routing ends with a slew repair on the extracted layout (flow/extract.tcl,
+# then flow/eco.tcl), whose database then stands as 5_route.odb.
+ECO_ODB  := $(RESULTS)/5_4_eco.odb
+ECO_SPEF := $(RESULTS)/5_4_eco.spef
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	@rm -f $(ECO_ODB)
+	@rm -f $(ECO_ODB) $(ECO_SPEF)
 	$(call run_orfs,do-route,route)
-	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB),route)
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_SPEF=$(ECO_SPEF),route)
+	@test -s $(ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route; exit 1; }
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF),route)
 	@test -s $(ECO_ODB) || { echo "ECO stage wrote no database"; rm -f $@ $(STAMPS)/route; exit 1; }
 	mv $(ECO_ODB) $@
 

@@ -9,8 +9,8 @@
 # new route moved the misses to other nets (64 after one round on run F03's
 # database), so this stage changes no wire. The driver of each net over the
 # limit on the extracted layout takes its SLVT flavour, whose layout
-# differs only in the threshold implants. It reads 5_route.odb and writes
-# ECO_ODB.
+# differs only in the threshold implants. It reads 5_route.odb and ECO_SPEF
+# and writes ECO_ODB.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/setup.tcl
@@ -22,16 +22,11 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/cuts.tcl
 
-# Extracted wires reach the timer only through a SPEF
-proc extract_and_read { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
-  read_spef $spef
-}
+# The wires come from flow/extract.tcl, run in a session of its own, since
+# extraction drops the router's patches from the database. A driver swap
+# changes no wire, so the same parasitics serve every round.
+read_spef $::env(ECO_SPEF)
 
 # Pins over the slew limit at either corner, from the checker's report
 proc slew_violators { name } {
@@ -69,7 +64,6 @@ proc pin_driver { name } {
 
 set db [ord::get_db]
 set report [report_file eco.rpt]
-extract_and_read 5_4_eco_0
 
 for { set round 1 } { 1 } { incr round } {
   set pins [slew_violators eco_slew_$round.rpt]
@@ -105,7 +99,6 @@ for { set round 1 } { 1 } { incr round } {
   if { $swapped == 0 } {
     break
   }
-  extract_and_read 5_4_eco_$round
 }
 close $report
 
