@@ -80,10 +80,10 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/extract.tcl flow/eco.tcl \
-	  flow/cuts.tcl flow/stage_report.tcl,Routing)
+	  flow/stage_report.tcl,Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call write_stamp,$< flow/cuts.tcl flow/final.tcl flow/stage_report.tcl,Finishing)
+	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
 
 $(STAMPS)/gds: $(RESULTS)/6_final.odb FORCE
 	$(call write_stamp,$< flow/gds_pins.py,Finishing)

@@ -159,5 +159,4 @@ export ECO_ROUNDS              = 3
 # Finishing
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/cuts.tcl
 export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/final.tcl

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # The repair after global routing meets the slew limit on global-route
-# parasitics, but the detailed router adds vias that the estimate does not
-# count, and sign-off found pins over the limit (run F04: 2 pins, worst
-# 0.357 ns against 0.32, behind an RVT AO22x1). A repair by buffers with a
+# parasitics, but the detailed wires differ from them, and sign-off found
+# pins over the limit (run F04: 2 pins, worst 0.357 ns against 0.32, behind
+# an RVT AO22x1). A repair by buffers with a
 # new route moved the misses to other nets (64 after one round on run F03's
 # database), so this stage changes no wire. The driver of each net over the
 # limit on the extracted layout takes its SLVT flavour, whose layout

@@ -81,14 +81,12 @@ failed, which were removed afterwards, one item failed:
 =========================
 
 The driver ``_56067_`` is an RVT AO22x1. The repair after global routing
-keeps a 15% slew margin on global-route parasitics, and the flow's own
-extraction read no via resistance, since the kit's LEF gives none. The
-detailed route adds vias that the estimate does not count, so neither saw
-the miss. The cut layers now take the platform's via resistance in every
-extraction of the flow, and a stage after detailed routing swaps the
-driver of each pin over the limit to its SLVT flavour, which changes no
-wire. On this run's routed database it swapped ``_56067_`` and left no pin
-over the limit. The next run, F05, carries that stage.
+keeps a 15% slew margin on global-route parasitics, and no stage of the
+flow looked at slew on the extracted layout, so the miss stayed. A stage
+after detailed routing now extracts the layout and swaps the driver of
+each pin over the limit to its SLVT flavour, which changes no wire. On
+this run's routed database it swapped ``_56067_`` and left no pin over the
+limit. Runs F05 and F06 carry that stage.
 
 Shift hold at FF is +1.6 ps, and func hold at FF +6.9 ps. Both pass, with
 little to spare.

@@ -11,9 +11,13 @@ F05 and F06 Slew ECO on the routed database
 =======
 
 Run F04 left 2 pins over the 0.32 ns slew limit. A stage after detailed
-routing was added that extracts the layout with the platform's via
-resistance and swaps the driver of each pin over the limit to its SLVT
-flavour, which changes no wire (commit 22682f2).
+routing was added that extracts the layout and swaps the driver of each pin
+over the limit to its SLVT flavour, which changes no wire (commit 22682f2).
+That commit also gave the cut layers the platform's via resistance before
+each extraction, on the belief that the database held none. It already
+held the same values (V1 at 17.2 ohm in F04's final database), and the
+final SPEF of F06 has the same total resistance as F04's, so that step was
+removed after F06 without a change to any result.
 
 F05 was ``make signoff`` in a fresh clone of commit 22682f2, on 8 threads.
 Every stage up to detailed routing gave the same database as F04. The ECO
