@@ -60,3 +60,10 @@ clk_q, so the Liberty views of the hand-off are incomplete.
 Two flow changes made after this run (a leaf buffer for registers left on a
 trunk net, and a slew margin in the repair after global routing) were not
 run through routing and are not committed.
+
+Run F03 later showed that this run's working tree held flow changes that
+were not committed: a buffer at every switching port and a 30% slew margin
+on the scan enable tree. Commit a182be2 has neither, and F03, built without
+them, failed the port buffer, clock tree and slew checks that F02 passed.
+F02's figures therefore come from a182be2 with those changes, which were
+committed after F03 (commit 6a1f338).

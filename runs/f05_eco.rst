@@ -60,3 +60,56 @@ database. The project's own checks of F05 after the four-state simulation
 were stopped, because F06 rebuilt the final database in the same folder.
 
 The sign-off lines of F05 are in ``runs/f05/``.
+
+3. F06 result
+=============
+
+F06 passed every check. Its ECO stage swapped the same driver, and the
+sign-off run of ``make signoff-checks`` failed only on the slew row of the
+pending list, which no longer had anything to cover, and on the unrecorded
+run. With the pending list cleared (commit baac087), the full sign-off run
+with ``--record`` gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 90 s
+   PASS  slack        36 of 36 items passed, 91 s
+   PASS  lvs          7 of 7 items passed, 191 s
+   PASS  clocks       16 of 16 items passed, 249 s
+   PASS  routing      5 of 5 items passed, 312 s
+   PASS  ir           2 of 2 items passed, 375 s
+   PASS  drc          3 of 3 items passed, 395 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ofmt: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+``runs/signoff.csv`` was written by that run and is committed unchanged.
+The main figures are listed in the following table, against run F04.
+
+=============================== ========================= =========================
+Item                            F04                       F06
+=============================== ========================= =========================
+Signal slew over 0.32 ns, SS    2 pins, worst 0.357 ns    none
+Setup, SS                       +112.0 ps (func)          +112.0 ps (func)
+Hold, func                      +20.2 ps SS, +6.9 ps FF   +20.2 ps SS, +6.9 ps FF
+Hold, shift                     +20.2 ps SS, +1.6 ps FF   +20.2 ps SS, +1.6 ps FF
+IR drop                         1.63%                     1.63%
+Power                           29.1 mW                   29.1 mW
+SLVT                            10.10%                    10.10%
+Cells                           47,529                    47,529
+=============================== ========================= =========================
+
+The clock, path-group and SLVT reports of F06 and the sign-off lines of
+both of its sign-off runs are in ``runs/f06/``. They equal F04's to the
+0.1 ps, because the two databases differ only in one cell's threshold
+flavour.
+
+4. What was not run
+===================
+
+No single ``make signoff`` from an empty build folder has run with the
+final flow. F04 ran end to end in a clean clone with the flow of commit
+6a1f338. F06 reused F05's stages up to detailed routing, whose inputs had
+not changed, and ran the ECO stage and every later stage with commit
+5685c2a. Commit 3fea611 then removed the via resistance step, which had set
+values that the database already held.

@@ -25,6 +25,8 @@ F01     a182be2  GDS                +115     0      +0.3   0          0     5,76
 F02     a182be2  GDS, make signoff  +36      0      +5.4   0          0     5,846      47,758
 F03     2c96dcc  GDS, make signoff  +113     0      +5.9   0          0     5,838      46,865
 F04     6a1f338  GDS, make signoff  +112     0      +0.3   0          0     5,887      47,529
+F05     22682f2  GDS, make signoff  +112     0      +0.3   0          fail  5,887      47,529
+F06     5685c2a  GDS, from the ECO  +112     0      +0.3   0          0     5,887      47,529
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -57,6 +59,13 @@ S08     2c96dcc  full run from make         FAIL: grid, ir, clocks (tree), elect
 S09     6a1f338  full run from make         FAIL: electrical, 2 pins over the slew
                  signoff in a clean clone   limit; every other check passes or is
                  (F04)                      not applicable (record F04)
+S10     22682f2  full run from make         FAIL: routing, DRC, LVS, after the ECO
+                 signoff in a clean clone   stage dropped the router's patches; slew
+                 (F05)                      passes (record F05)
+S11     5685c2a  full run, F06              FAIL only on the cleared slew row and the
+                                            unrecorded run (record F05)
+S12     baac087  full run with --record,    PASS, runs/signoff.csv written (record
+                 F06                        F05)
 ======= ======== ========================== ==========================================
 
 3. Own checks
