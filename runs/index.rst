@@ -27,6 +27,7 @@ F03     2c96dcc  GDS, make signoff  +113     0      +5.9   0          0     5,83
 F04     6a1f338  GDS, make signoff  +112     0      +0.3   0          0     5,887      47,529
 F05     22682f2  GDS, make signoff  +112     0      +0.3   0          fail  5,887      47,529
 F06     5685c2a  GDS, from the ECO  +112     0      +0.3   0          0     5,887      47,529
+F07     4947166  GDS, make signoff  +112     0      +0.3   0          0     5,887      47,529
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -66,6 +67,9 @@ S11     5685c2a  full run, F06              FAIL only on the cleared slew row an
                                             unrecorded run (record F05)
 S12     baac087  full run with --record,    PASS, runs/signoff.csv written (record
                  F06                        F05)
+S13     4947166  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv (record F07)
+                 (F07)
 ======= ======== ========================== ==========================================
 
 3. Own checks
