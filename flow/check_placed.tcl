@@ -50,23 +50,150 @@ foreach line [split $text "\n"] {
   }
 }
 
-# Unconstrained endpoints, unclocked registers, bad generated clocks and
-# combinational loops fail. Registers that see more than one clock are only
-# counted, because the clock muxes let scan_clk reach every tree.
-#
-# Two kinds of endpoint that check_setup lists are bounded all the same and
-# are only counted: those that a set_max_delay alone bounds (asynchronous
-# inputs and scan ports), and registers behind an ICG whose SE or ENA is held
-# at 1, which OpenSTA leaves unclocked although the gate passes the clock, or
-# fed only from such registers.
+# Findings of one check_setup flag, one name a line. The first line must
+# give the count, so that a change in the report format fails the run.
+proc setup_findings { flag } {
+  utl::redirectStringBegin
+  check_setup -verbose $flag
+  set lines [split [string trim [utl::redirectStringEnd]] "\n"]
+  if { [llength $lines] == 0 } {
+    return {}
+  }
+  if { ![regexp {^Warning: There (?:is|are) ([0-9]+) } [lindex $lines 0] -> count] } {
+    fail "check_setup $flag: unparsed line '[lindex $lines 0]'"
+    return {}
+  }
+  if { $flag in {-loops -generated_clocks} } {
+    return $lines
+  }
+  set names [lmap line [lrange $lines 1 end] { string trim $line }]
+  if { [llength $names] != $count } {
+    fail "check_setup $flag: $count findings announced, [llength $names] listed"
+  }
+  return $names
+}
 
-# ICG on the clock path of a register, through buffers and inverters
-proc clock_gate_of { inst } {
-  set iterm [$inst findITerm CLK]
-  for { set depth 0 } { $iterm ne "NULL" && $depth < 16 } { incr depth } {
+proc fail_list { message names } {
+  foreach name [lrange $names 0 19] {
+    fail "$message with $::env(SDC): $name"
+  }
+  if { [llength $names] > 20 } {
+    fail "$message with $::env(SDC): [expr { [llength $names] - 20 }] more"
+  }
+}
+
+proc pin_or_port { name } {
+  set object [get_pins -quiet $name]
+  if { $object eq "" } {
+    set object [get_ports -quiet $name]
+  }
+  return $object
+}
+
+# A pin that a timing check or an output port ends at
+proc timing_endpoint { pin } {
+  if { [$pin is_top_level_port] } {
+    return [expr { [get_property $pin direction] ne "input" }]
+  }
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while { [$edges has_next] } {
+      if { [[$edges next] role] in {setup recovery} } {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+# Every path from or to the port is bounded by a set_max_delay. An
+# unconstrained path may also stop short of any endpoint, where case analysis
+# disables the arcs beyond (scan_clk at the clock muxes in mode func).
+proc port_bounded { port direction } {
+  set ends [find_timing_paths -$direction $port -path_delay max -unconstrained \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    if { ![$end is_path_delay] && [timing_endpoint [$end pin]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every start of the pin is a port, and a set_max_delay bounds the worst path
+# from each of them (reset synchronizers, and the scan inputs in mode func)
+proc endpoint_bounded { pin } {
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if { [llength $starts] == 0 } {
+    return 0
+  }
+  foreach start $starts {
+    if { ![$start is_top_level_port] } {
+      return 0
+    }
+    set ends [find_timing_paths -from $start -to $pin -path_delay max -group_path_count 1]
+    if { [llength $ends] == 0 || ![[lindex $ends 0] is_path_delay] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc fed_from_port_alone { pin port } {
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  return [expr { [llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq $port }]
+}
+
+# Edges of a register clock pin that launch its outputs
+proc launch_edges { vertex } {
+  set found {}
+  set edges [$vertex out_edge_iterator]
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] in {"Reg Clk to Q" "Latch En to Q"} } {
+      foreach arc [$edge timing_arcs] {
+        lappend found [$arc from_edge_name]
+      }
+    }
+  }
+  $edges finish
+  return [lsort -unique $found]
+}
+
+# Clocks whose launching edge the search brings to a register clock pin.
+# check_setup reads the clock network instead, which this OpenSTA finds
+# without case analysis, and without regard to the edge: an ICG held open by
+# its enable passes the falling edge of scan_clk alone.
+proc search_clocks { pin } {
+  set clocks {}
+  foreach vertex [$pin vertices] {
+    set edges [launch_edges $vertex]
+    if { [llength $edges] == 0 } {
+      set edges {rise fall}
+    }
+    foreach edge $edges {
+      set paths [$vertex path_iterator $edge max]
+      while { [$paths has_next] } {
+        set tag [[$paths next] tag]
+        if { [regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock (prop|ideal)\)} $tag -> clock] } {
+          lappend clocks $clock
+        }
+      }
+      $paths finish
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# First cell on the clock path of a register pin that is not a buffer, an
+# inverter or a clock gate
+proc clock_root { iterm } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
     set net [$iterm getNet]
     if { $net eq "NULL" } {
-      return ""
+      return "NULL"
     }
     set driver "NULL"
     foreach pin [$net getITerms] {
@@ -75,101 +202,164 @@ proc clock_gate_of { inst } {
       }
     }
     if { $driver eq "NULL" } {
-      return ""
+      return "NULL"
     }
     set master [[$driver getMaster] getName]
     if { [string match ICG* $master] } {
+      set iterm [$driver findITerm CLK]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      set iterm [$driver findITerm A]
+    } else {
       return $driver
     }
-    if { ![regexp {^(BUF|INV|HB)} $master] } {
-      return ""
-    }
-    set iterm [$driver findITerm A]
   }
-  return ""
+  return "NULL"
 }
 
-proc gate_held_open { gate } {
-  foreach pin {SE ENA} {
-    if { [sta::pin_sim_logic_value [get_pins "[$gate getName]/$pin"]] eq "1" } {
-      return 1
+# ----------------------------------------------------------------------------
+# Ports, generated clocks and loops
+# ----------------------------------------------------------------------------
+
+foreach {flag direction} {-no_input_delay from -no_output_delay to} {
+  set left {}
+  set bounded 0
+  foreach name [setup_findings $flag] {
+    set port [get_ports -quiet $name]
+    if { $port eq "" } {
+      fail "check_setup $flag: unparsed name '$name'"
+    } elseif { [port_bounded $port $direction] } {
+      incr bounded
+    } else {
+      lappend left $name
     }
   }
-  return 0
+  puts "note: check_setup $flag with $::env(SDC): $bounded ports bounded by set_max_delay\
+alone or reaching no endpoint"
+  if { [llength $left] } {
+    fail_list "port without a delay or a bound ($flag)" $left
+  }
 }
 
-proc held_open_register { inst } {
-  set gate [clock_gate_of $inst]
-  return [expr { $gate ne "" && [gate_held_open $gate] }]
-}
-
-# Every path into the pin starts at such a register, as at the scan input
-# behind the last gated flop of a chain segment
-proc fed_by_held_open_registers { pin } {
-  set starts [get_fanin -to $pin -startpoints_only -flat]
-  if { [llength $starts] == 0 } {
-    return 0
-  }
-  foreach start $starts {
-    set start_pin [get_pins -quiet [get_full_name $start]]
-    if { $start_pin eq "" || ![held_open_register [[sta::sta_to_db_pin $start_pin] getInst]] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc bounded_by_path_delay { pin } {
-  return [expr { [llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]] > 0 }]
-}
-
-foreach {flag verdict} {
-  -unconstrained_endpoints fail
-  -no_clock                fail
-  -generated_clocks        fail
-  -loops                   fail
-  -multiple_clock          note
-} {
-  utl::redirectStringBegin
-  check_setup -verbose $flag
-  set lines [split [string trim [utl::redirectStringEnd]] "\n"]
-  if { [llength $lines] == 0 } {
-    continue
-  }
-  if { $flag eq "-unconstrained_endpoints" } {
-    set bounded 0
-    set gated 0
-    set left {}
-    foreach line [lrange $lines 1 end] {
-      set name [string trim $line]
-      set pin [get_pins -quiet $name]
-      if { $pin eq "" } {
-        lappend left $name
-        continue
-      }
-      if { [held_open_register [[sta::sta_to_db_pin $pin] getInst]] || [fed_by_held_open_registers $pin] } {
-        incr gated
-      } elseif { [bounded_by_path_delay $pin] } {
-        incr bounded
-      } else {
-        lappend left $name
-      }
-    }
-    puts "note: check_setup $flag with $::env(SDC): $bounded bounded by set_max_delay alone,\
-$gated behind or fed from a clock gate held open"
-    if { [llength $left] == 0 } {
-      continue
-    }
-    set lines [concat [list "[llength $left] unconstrained endpoints"] $left]
-  }
-  if { $verdict eq "fail" } {
+foreach flag {-generated_clocks -loops} {
+  set lines [setup_findings $flag]
+  if { [llength $lines] } {
     fail "check_setup $flag with $::env(SDC):"
     foreach line [lrange $lines 0 20] {
-      puts "  [string trim $line]"
+      puts "  $line"
     }
-  } else {
-    puts "note: check_setup $flag with $::env(SDC): [lindex $lines 0]"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates in mode shift
+# ----------------------------------------------------------------------------
+
+# OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1,
+# so under the case scan_en = 1 of mode shift every register behind an engine
+# clock gate would be unclocked. As in the shift stage of the flow, the case
+# is lifted here, after the port checks, and the SE pins that scan_en alone
+# then feeds are the only endpoints that this adds. Mode shift is the one
+# that defines scan_clk.
+set shift_mode [expr { [get_clocks -quiet scan_clk] ne "" }]
+if { $shift_mode } {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------------
+
+set bounded 0
+set scan_enables 0
+set left {}
+foreach name [setup_findings -unconstrained_endpoints] {
+  set pin [pin_or_port $name]
+  if { $pin eq "" } {
+    fail "check_setup -unconstrained_endpoints: unparsed name '$name'"
+  } elseif { $shift_mode && [string match */SE $name] && [fed_from_port_alone $pin scan_en] } {
+    incr scan_enables
+  } elseif { [endpoint_bounded $pin] } {
+    incr bounded
+  } else {
+    lappend left $name
+  }
+}
+puts "note: check_setup -unconstrained_endpoints with $::env(SDC): $bounded bounded by set_max_delay\
+from a port alone, $scan_enables SE pins fed from scan_en alone"
+if { [llength $left] } {
+  fail_list "unconstrained endpoint" $left
+}
+
+# ----------------------------------------------------------------------------
+# Register clocks
+# ----------------------------------------------------------------------------
+
+set lines [setup_findings -no_clock]
+if { [llength $lines] } {
+  fail_list "register on no clock network" $lines
+}
+
+# The search must carry exactly one clock to every register
+sta::worst_slack_cmd max
+set unclocked {}
+set multiple {}
+set registers [all_registers -clock_pins]
+foreach pin $registers {
+  set clocks [search_clocks $pin]
+  if { [llength $clocks] == 0 } {
+    lappend unclocked [get_full_name $pin]
+  } elseif { [llength $clocks] > 1 } {
+    lappend multiple "[get_full_name $pin] ([join $clocks {, }])"
+  }
+}
+puts "note: [llength $registers] register clock pins, [llength $unclocked] unclocked,\
+[llength $multiple] with more than one clock in the search"
+if { [llength $registers] == 0 } {
+  fail "no registers found"
+}
+if { [llength $unclocked] } {
+  fail_list "unclocked register" $unclocked
+}
+if { [llength $multiple] } {
+  fail_list "register with more than one clock" $multiple
+}
+
+# The clock network of this OpenSTA passes clk through the functional input
+# (B1) of the clk_core mux although test_mode holds its select (B2) at 0 and
+# the search disables that arc, so check_setup gives every register on the
+# clk_core tree both clocks in mode shift. A register passes as one of those
+# when its clock path starts at that mux, B2 is 0 and the search carries
+# scan_clk alone.
+set network_clocks [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    dict lappend network_clocks [get_full_name $pin] [get_name $clock]
+  }
+}
+set clock_mux [$block findInst u_clocks.u_clk_mux.u_cell]
+set mux_held [expr { $clock_mux ne "NULL" &&
+  [sta::pin_sim_logic_value [get_pins u_clocks.u_clk_mux.u_cell/B2]] eq "0" }]
+set accepted 0
+set left {}
+foreach name [setup_findings -multiple_clock] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || ![dict exists $network_clocks $name] } {
+    fail "check_setup -multiple_clock: unparsed name '$name'"
+    continue
+  }
+  set clocks [lsort [dict get $network_clocks $name]]
+  if { $shift_mode && $mux_held && $clocks eq {clk scan_clk} &&
+       [search_clocks $pin] eq "scan_clk" &&
+       [clock_root [sta::sta_to_db_pin $pin]] eq $clock_mux } {
+    incr accepted
+  } else {
+    lappend left "$name ([join $clocks {, }])"
+  }
+}
+puts "note: check_setup -multiple_clock with $::env(SDC): $accepted clk_core registers with clk\
+held off at the clock mux"
+if { [llength $left] } {
+  fail_list "register with an unexpected second clock" $left
 }
 
 # ----------------------------------------------------------------------------
