@@ -69,7 +69,7 @@
       "+test=narrow_wide",
       "+test=malformed",
       "+test=registers",
-      "+test=divider",
+      "+test=divider +capture",
       "+test=two_surfaces",
       "+test=planes"
     ]

@@ -78,6 +78,10 @@ module ofmt_tb;
     CK_STATUS,
     CK_SURFACES,
     CK_ENGINE_RATE,
+    CK_TEST_STILL,
+    CK_TEST_EDGE,
+    CK_TEST_RESET,
+    CK_TEST_ACCESS,
     CK_COUNT
   } check_t;
 
@@ -118,6 +122,10 @@ module ofmt_tb;
       CK_STATUS:      return "status";
       CK_SURFACES:    return "surfaces";
       CK_ENGINE_RATE: return "engine_rate";
+      CK_TEST_STILL:  return "test_still";
+      CK_TEST_EDGE:   return "test_edge";
+      CK_TEST_RESET:  return "test_reset";
+      CK_TEST_ACCESS: return "test_access";
       default:        return "unknown";
     endcase
   endfunction
@@ -281,13 +289,17 @@ module ofmt_tb;
   longint      h_index     = 0;
   longint      q_index     = 0;
 
+  // Both clocks stop low when their run bit clears
+  bit          clk_run     = 1'b1;
+  bit          scan_run    = 1'b1;
+
   initial begin : clock_generator
     void'($value$plusargs("period_ns=%f", period_ns));
     control_delay = period_ns * 0.25;
     sample_delay  = period_ns * 0.4;
     clk = 1'b0;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = clk_run;
       #(period_ns / 2.0) clk = 1'b0;
     end
   end
@@ -295,7 +307,7 @@ module ofmt_tb;
   initial begin : scan_clock_generator
     scan_clk = 1'b0;
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      #5.0 scan_clk = scan_run && !scan_clk;
     end
   end
 
@@ -1093,6 +1105,16 @@ module ofmt_tb;
   // Monitor
   // ==========================================================================
 
+  // Outputs of the clk_q and clk_h domains
+  function automatic logic [130:0] pins_q();
+    return {pix_valid, pix_sof, pix_eol, pix_data};
+  endfunction
+
+  function automatic logic [41:0] pins_h();
+    return {s_axis_tready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+            s_axil_rvalid, s_axil_rdata, s_axil_rresp};
+  endfunction
+
   // Samples every pin just before each rising clk edge, so it sees exactly the
   // values that edge samples.
   always @(negedge clk) begin : monitor
@@ -1287,9 +1309,8 @@ module ofmt_tb;
 
     edge_h = coming_h();
     edge_q = coming_q();
-    pix_now = {pix_valid, pix_sof, pix_eol, pix_data};
-    h_now   = {s_axis_tready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
-               s_axil_rvalid, s_axil_rdata, s_axil_rresp};
+    pix_now = pins_q();
+    h_now   = pins_h();
 
     if (monitors_on) begin
       // Pins change only on a rising edge of their own domain's clock, and the
@@ -2407,6 +2428,293 @@ module ofmt_tb;
     if (!check(CK_DIV_EPOCH, align_epoch == 4)) report($sformatf("%0d alignments, expected 4", align_epoch));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------------
+
+  // In test mode scan_clk clocks all three domains, and every output comes
+  // from a register, so the pins may change only across a rising scan_clk
+  // edge. The monitor samples them 1 ns before every edge. scan_out is left
+  // out, because the chains that drive it exist only in the netlist.
+  bit           test_watch   = 1'b0;
+  logic [41:0]  test_last_h;
+  logic [130:0] test_last_q;
+  int           test_edges   = 0;
+  int           test_moves_h = 0;
+  int           test_moves_q = 0;
+
+  always @(scan_clk) begin : test_monitor
+    if (test_watch) begin
+      if (scan_clk) test_edges++;
+      #4.0;
+      test_sample(scan_clk);
+    end
+  end
+
+  function automatic void test_sample(bit after_rise);
+    logic [41:0]  h_now;
+    logic [130:0] q_now;
+    h_now = pins_h();
+    q_now = pins_q();
+    if (after_rise) begin
+      count_hit(CK_TEST_EDGE);
+      if (h_now != test_last_h) test_moves_h++;
+      if (q_now != test_last_q) test_moves_q++;
+    end else begin
+      if (!check(CK_TEST_EDGE, h_now == test_last_h))
+        report($sformatf("s_axis_tready or s_axil outputs changed after falling scan_clk edge %0d", test_edges));
+      if (!check(CK_TEST_EDGE, q_now == test_last_q))
+        report($sformatf("pix outputs changed after falling scan_clk edge %0d", test_edges));
+    end
+    test_last_h = h_now;
+    test_last_q = q_now;
+  endfunction
+
+  // With both clocks stopped no output may move
+  function automatic void test_still(string what);
+    if (!check(CK_TEST_STILL, pins_h() == test_last_h && pins_q() == test_last_q))
+      report($sformatf("outputs changed with the clocks stopped when %s", what));
+  endfunction
+
+  function automatic logic [6:0] test_handshakes();
+    return {s_axis_tready, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, pix_valid};
+  endfunction
+
+  // Drive slot, 1 ns after a falling scan_clk edge
+  task automatic scan_tick(int count = 1);
+    for (int i = 0; i < count + runtime_zero; i++) begin
+      @(negedge scan_clk);
+      #1.0;
+    end
+  endtask
+
+  task automatic test_read(logic [11:0] addr, output logic [31:0] value);
+    int waited = 0;
+    s_axil_araddr  = addr;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = 1'b1;
+    while (!s_axil_arready && waited < 16) begin
+      scan_tick(1);
+      waited++;
+    end
+    scan_tick(1);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid && waited < 32) begin
+      scan_tick(1);
+      waited++;
+    end
+    value = s_axil_rdata;
+    if (!check(CK_TEST_ACCESS, s_axil_rvalid && s_axil_rresp == 2'b00))
+      report($sformatf("read of 0x%03h in test mode: no OKAY response", addr));
+    scan_tick(1);
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic test_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    int waited = 0;
+    s_axil_awaddr  = addr;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = strb;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    s_axil_bready  = 1'b1;
+    while (!(s_axil_awready && s_axil_wready) && waited < 16) begin
+      scan_tick(1);
+      waited++;
+    end
+    scan_tick(1);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    while (!s_axil_bvalid && waited < 32) begin
+      scan_tick(1);
+      waited++;
+    end
+    if (!check(CK_TEST_ACCESS, s_axil_bvalid && s_axil_bresp == 2'b00))
+      report($sformatf("write of 0x%03h in test mode: no OKAY response", addr));
+    scan_tick(1);
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic test_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    test_read(addr, value);
+    if (!check(CK_TEST_ACCESS, value == expected))
+      report($sformatf("%s in test mode: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, value, expected));
+  endtask
+
+  // The block is stopped in mid-traffic, with an output beat stalled and both
+  // control responses waiting, and taken into test mode with scan_en = 0 in
+  // the required order: clocks stopped low, test_mode changed, then a reset of
+  // all three domains on scan_clk. Input and output transfers in test mode
+  // are not judged, since nothing defines them; a beat is offered only to
+  // give the input pins a step.
+  task automatic test_capture();
+    int waited;
+    int accepted;
+    int edges;
+    require(CK_TEST_STILL);
+    require(CK_TEST_EDGE);
+    require(CK_TEST_RESET);
+    require(CK_TEST_ACCESS);
+    require(CK_OUT_BEAT);
+    load_case("small");
+
+    // Traffic in flight
+    set_size(0);
+    enable_input();
+    queue_surface(0, surf_in_first[0]);
+    waited = 0;
+    while (beats_taken < 4 && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    pix_hold = 1'b1;
+    b_hold   = 1'b1;
+    r_hold   = 1'b1;
+    void'(axil_write_start(REG_WIDTH, surf_width_m1[0]));
+    void'(axil_read_start(REG_HEIGHT));
+    while (!(pix_valid && s_axil_bvalid && s_axil_rvalid) && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 2000) report("no stalled output beat and control responses before the clocks stop");
+
+    // Clocks stop low
+    drivers_on  = 1'b0;
+    monitors_on = 1'b0;
+    clk_run     = 1'b0;
+    scan_run    = 1'b0;
+    #20.0;
+    test_last_h = pins_h();
+    test_last_q = pins_q();
+    $display("INFO capture: stopped with handshakes %b (tready awready wready arready bvalid rvalid pix_valid)",
+             test_handshakes());
+
+    // Mode change, then every reset pin low
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    #5.0;
+    test_still("test_mode rose");
+    set_pins(KIND_ALL, 1'b0);
+    #5.0;
+    test_still("the reset pins fell");
+
+    // Reset of 8 scan_clk cycles
+    test_watch = 1'b1;
+    test_edges = 0;
+    scan_run   = 1'b1;
+    for (int i = 0; i < 8 + runtime_zero; i++) begin
+      scan_tick(1);
+      if (!check(CK_TEST_RESET, test_handshakes() == 7'd0))
+        report($sformatf("handshakes %b after scan_clk edge %0d of the reset, expected all 0", test_handshakes(),
+                         test_edges));
+    end
+
+    // First read offered with the release
+    set_pins(KIND_ALL, 1'b1);
+    s_axil_araddr  = REG_HEIGHT;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready  = 1'b1;
+    edges = 1;
+    while (!s_axil_arready && edges <= 8) begin
+      scan_tick(1);
+      edges++;
+    end
+    if (!check(CK_TEST_ACCESS, s_axil_arready && edges <= 4))
+      report(s_axil_arready ? $sformatf("first read after the reset accepted at scan_clk edge %0d of the release, over 4", edges)
+                            : "first read after the reset not accepted within 8 scan_clk edges of the release");
+    scan_tick(1);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid && edges <= 16) begin
+      scan_tick(1);
+      edges++;
+    end
+    if (!check(CK_TEST_ACCESS, s_axil_rvalid && s_axil_rdata == HEIGHT_RESET))
+      report($sformatf("first read after the reset returned 0x%0h, expected the reset HEIGHT", s_axil_rdata));
+    scan_tick(1);
+    s_axil_rready = 1'b0;
+
+    // Registers on scan_clk
+    test_expect(REG_CTRL, 0, "reset value");
+    test_expect(REG_WIDTH, WIDTH_RESET, "reset value");
+    test_expect(REG_STATUS, 0, "reset value");
+    test_expect(REG_ERROR, 0, "reset value");
+    test_expect(REG_SURFACES, 0, "reset value");
+    test_write(REG_WIDTH, 32'h0000_0021);
+    test_expect(REG_WIDTH, 32'h21, "written");
+    test_write(REG_HEIGHT, 32'h0000_0345, 4'b0010);
+    test_expect(REG_HEIGHT, 32'h31B, "byte 1 written");
+    test_write(REG_CTRL, 32'd1);
+    test_expect(REG_CTRL, 1, "written");
+
+    // Data step: one surface start offered, held until taken or 16 cycles
+    s_axis_tdata  = in_mem[surf_in_first[0]][127:0];
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = 1'b1;
+    s_axis_tvalid = 1'b1;
+    accepted = 0;
+    for (int i = 0; i < 16 + runtime_zero && accepted == 0; i++) begin
+      if (s_axis_tready) accepted = test_edges + 1;
+      scan_tick(1);
+    end
+    s_axis_tvalid = 1'b0;
+    scan_tick(8);
+    test_expect(REG_ERROR, 0, "after the data step");
+    $display("INFO capture: start beat %s; pins moved after %0d (clk_h) and %0d (clk_q) of %0d rising scan_clk edges",
+             accepted > 0 ? $sformatf("accepted at scan_clk edge %0d", accepted) : "not accepted", test_moves_h,
+             test_moves_q, test_edges);
+    if (!check(CK_TEST_EDGE, test_moves_h > 0 && test_moves_q > 0))
+      report("no output of the clk_h or the clk_q domain moved in test mode");
+
+    // Clocks stop low again, back to mode func
+    scan_run = 1'b0;
+    #20.0;
+    test_watch = 1'b0;
+    test_still("scan_clk stopped");
+    test_mode = 1'b0;
+    #5.0;
+    test_still("test_mode fell");
+    set_pins(KIND_ALL, 1'b0);
+    #5.0;
+    test_still("the reset pins fell");
+
+    // Reset of every domain in mode func. clk stood still throughout, so the
+    // divider kept its phase and needs no new alignment.
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    exp_queue.delete();
+    abort_bookkeeping();
+    surfaces_done  = 0;
+    surfaces_begun = 0;
+    q_stalled      = 1'b0;
+    b_stalled      = 1'b0;
+    r_stalled      = 1'b0;
+    pix_hold       = 1'b0;
+    b_hold         = 1'b0;
+    r_hold         = 1'b0;
+    axis_reset_req = 1'b1;
+    axil_reset_req = 1'b1;
+    prev_sampled   = 1'b0;
+    drivers_on     = 1'b1;
+    monitors_on    = 1'b1;
+    for (int d = 0; d < 3; d++) window_start(d);
+    clk_run = 1'b1;
+    tick(RESET_CYCLES);
+    set_pins(KIND_ALL, 1'b1);
+    for (int d = 0; d < 3; d++) window_release(d);
+    tick(40);
+
+    // A whole surface in mode func
+    enable_off    = 1'b1;
+    enable_on_tag = -1;
+    set_size(1);
+    enable_input();
+    queue_surface(1, surf_in_first[1]);
+    wait_drain(6000);
+    expect_idle_registers(1, 0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2463,6 +2771,9 @@ module ofmt_tb;
       "planes":       test_planes();
       default:        report($sformatf("unknown test %s", test_name));
     endcase
+
+    // The bench is limited to twelve runs, so test mode follows another test
+    if ($test$plusargs("capture")) test_capture();
     tick(20);
     finish_run();
   end
