@@ -82,3 +82,14 @@ Netlist         final Verilog netlist with scan
 SPEF            parasitics at each corner
 SDC             constraints of the modes func and shift
 =============== ==========================================================
+
+6. Hold margin
+==============
+
+The routed block keeps 10 ps of hold slack over the 8 ps hold uncertainty
+in both modes and at every corner (specification 12), and sign-off fails
+below it. The margin covers flat timing at the top, which extracts the
+block's wires again and drives its ports from the top's own cells. A top
+whose wire delays may differ from the block's extraction by more than 10%
+beyond the 5% derate, or that drives the block's inputs from cells stronger
+than BUFx16f, must time hold into the block flat.

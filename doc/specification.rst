@@ -420,6 +420,14 @@ Scan flops carry synchronous resets. In shift mode ``test_mode`` bypasses the
 reset synchronizers, so the reset pins reach the logic directly, and they are
 held high through a shift.
 
+With ``test_mode`` = 1 and ``scan_en`` = 0 (capture), scan_clk clocks every
+register of the three domains on its rising edge, and the reset pins act
+without synchronizers. The crossings then see no mid edge, so after the
+reset that follows the change of ``test_mode`` the clk and clk_h domains
+stay flushed. ``s_axis_tready`` and ``pix_valid`` stay 0, and only the
+control port and its registers work. Input and output transfers are defined
+in mode func only.
+
 8. Malformed input
 ==================
 
@@ -533,7 +541,7 @@ Item                                            Limit   Plan
 =============================================== ======= =======
 clk insertion delay, pin to sink                350 ps  300 ps
 clk_h, clk_q insertion delay through divider    420 ps  330 ps
-Skew within a domain, macro clock pins counted  80 ps   40 ps
+Skew within a domain, macro clock pins counted  80 ps   60 ps
 Divided edge against coincident clk edge        80 ps   +30 ps
 =============================================== ======= =======
 
@@ -544,9 +552,12 @@ crossings. The trees use the M5 and M6 clock RC and strong buffers. Trunks
 are routed at double spacing but minimum width, because the kit's width
 tables allow no width between the minimum and five times it. A register that
 the tree builder leaves on a trunk gets a leaf buffer of its own when its
-clock slew at SS exceeds 50 ps. The row buffer clock pins hang on the clk_h
-register tree, at most 30 ps early, which helps the macro input hold and the
-read path while the domain stays within 80 ps.
+clock slew at SS exceeds 50 ps. The row buffer and context RAM clock pins
+hang one level above the clk_h leaf buffers, so they are clocked 20 to 40 ps
+ahead of the mean of the registers around them. This helps the 50 ps macro
+input hold and the read path, while the read hold has the macro's 218 ps
+clock to output in hand. The clk_h skew, macro pins counted, then rises to
+about 55 ps.
 
 In mode shift, scan_clk enters all three muxes directly, without the
 divider. Delay cells on scan_clk ahead of the clk_h and clk_q muxes stand in
@@ -557,6 +568,35 @@ Insertion delay, skew with the macro clock pins, and the edge alignment at
 the crossing registers are measured on the routed layout at every corner and
 mode by the project's own clock report, because the sign-off command counts
 the registers of one level only.
+
+The routed block keeps a hold margin of 10 ps over the 8 ps hold
+uncertainty, in both modes and at every corner, for what chip integration
+can move. Flat timing at the top extracts the block's wires again and drives
+its ports from the top's own cells. The worst hold slack moved as listed in
+the following table when each change was applied alone to the routed layout
+of run F07, at FF with the sign-off parasitics.
+
+=================================================== ========== ==========
+Change at the top                                   func       shift
+=================================================== ========== ==========
+Wire delays 10% further apart than the 5% derate    5.8 ps     6.2 ps
+The same on clock wires only                        3.9 ps     6.0 ps
+Data inputs driven by BUFx16f (SLVT), not BUFx4     0.0 ps     1.6 ps
+clk driven by BUFx2 or by BUFx16f, not BUFx4        0.0 ps     0.0 ps
+=================================================== ========== ==========
+
+The margin is the sum of the first and third rows, rounded up. The clock
+wires carry most of the first row, on the branches that the top cannot see
+as common, which are the divided trees and the macro clock nets. The clk
+port edge moves nothing inside the block, because the port buffer is common
+to every register and to the divider, whose trees start beside the pin.
+
+The flow repairs hold with 20 ps in mode func, at the tree and after global
+routing, which covers the 8 ps that run F07 lost between global routing and
+sign-off. Mode shift is repaired once, at the tree, with 25 ps, and the
+paths from the functional inputs, which the tester drives in that mode, keep
+35 ps. The placement estimate gives the long wires from those pins up to
+14 ps more delay than extraction does (run F09).
 
 13. Power grid
 ==============

@@ -114,8 +114,8 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
 # MACRO_CLOCK_LEAD ahead of their registers to MACRO_CLOCK_LAG behind, divided
 # trees behind clk at crossings (ps)
 export CLOCK_ROOT_RADIUS       = 10
-export MACRO_CLOCK_LEAD        = 30
-export MACRO_CLOCK_LAG         = 10
+export MACRO_CLOCK_LEAD        = 50
+export MACRO_CLOCK_LAG         = 0
 export CROSSING_OFFSET         = 30
 export CROSSING_TOLERANCE      = 10
 export CLOCK_ROOT_CELL         = BUFx16f_ASAP7_75t_SL
@@ -129,12 +129,18 @@ export CLOCK_DELAY_LIMIT       = 16
 export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_SLEW_MARGIN = 30
 
-# Margins in ps, the Liberty unit
-export HOLD_SLACK_MARGIN       = 15
+# Hold repair margins in ps, the Liberty unit. Sign-off keeps the 10 ps hold
+# margin of the specification's clock tree plan. Run F07 lost up to 8 ps of
+# hold between global routing and sign-off in mode func. Mode shift is
+# repaired once, after the tree.
+export HOLD_SLACK_MARGIN       = 20
+export SHIFT_HOLD_MARGIN       = 25
 
-# Mode shift (flow/shift_mode.tcl): hold margin from the scan inputs (ps)
-# and the delay cell that gives it
+# Mode shift (flow/shift_mode.tcl): hold margins from the scan inputs and
+# from the functional inputs at the tester (ps), and the delay cell that
+# gives them
 export SCAN_IN_HOLD_MARGIN     = 80
+export TESTER_IN_HOLD_MARGIN   = 35
 export SCAN_IN_DELAY_CELL      = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------

@@ -127,12 +127,15 @@ estimate_parasitics -placement
 
 # Each macro clock pin is 25 fF, as much as some forty flops, so it gets a
 # buffer of its own beside the pin. That buffer hangs on the input net of
-# the tree's leaf buffer nearest the pin, so it stands in for one leaf
-# buffer and the macro is clocked a little ahead of the registers around
-# it, which eases the macro input hold. The buffers are made by database
-# edits, which the resizer's journal does not follow, so the parasitics are
-# estimated afresh after them.
-proc nearest_leaf_input { iterm mux } {
+# the buffer that drives the leaf buffer nearest the pin, so the macro is
+# clocked one tree level ahead of the registers around it. Hung level with
+# the leaf buffers (run F07), the pins came out up to 28 ps behind the
+# registers that write them at FF, and the 50 ps macro input hold left the
+# least hold slack of the block. The read side has the macro's 218 ps
+# clock to output in hand. The buffers are made by database edits, which
+# the resizer's journal does not follow, so the parasitics are estimated
+# afresh after them.
+proc macro_clock_tap { iterm mux } {
   lassign [tree_nets $mux] nets sinks
   lassign [iterm_centre $iterm] pin_x pin_y
   set best ""
@@ -160,7 +163,14 @@ proc nearest_leaf_input { iterm mux } {
   if { $best eq "" } {
     utl::error FLW 932 "No leaf of the tree reaches [[$iterm getInst] getName]."
   }
-  return [lindex $best 1]
+  set net [lindex $best 1]
+
+  # One level up, where a buffer drives the leaf
+  set parent [net_driver $net]
+  if { $parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]] } {
+    set net [[[$parent getInst] findITerm A] getNet]
+  }
+  return $net
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_BUFFER_CELL)]
@@ -169,7 +179,7 @@ foreach record $::macro_clock_pins {
   lassign $record inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set mux [[net_driver [$block findNet $net_name]] getInst]
-  set net [nearest_leaf_input $iterm $mux]
+  set net [macro_clock_tap $iterm $mux]
 
   # A netlist gives instances and nets one name space, so the two differ
   set index [llength $macros]

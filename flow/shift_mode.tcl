@@ -14,7 +14,7 @@
 #      divided trees CROSSING_OFFSET behind clk in mode shift too, as in
 #      mode func; they sit on the mux's test input, which mode func never
 #      selects;
-#   2. hold repair at both corners with HOLD_SLACK_MARGIN, and
+#   2. hold repair at both corners with SHIFT_HOLD_MARGIN, and
 #      SCAN_IN_HOLD_MARGIN on the paths from the scan inputs;
 #   3. every cell added here is set dont_touch, so that the repair of mode
 #      func after global routing, which cannot see mode shift, keeps them.
@@ -117,8 +117,18 @@ foreach clock {clk clk_h clk_q} {
 # Hold repair in mode shift
 # ----------------------------------------------------------------------------
 
+# The tester's port delays count from the register nearest the mean arrival
+# of scan_clk, chosen when the constraints are read. Chosen before the delay
+# cells above, it lay late in the aligned trees, and sign-off read 21 ps
+# less hold from the functional inputs than this stage had repaired to (run
+# F08). The constraints are therefore read again before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+stage_report 4_2_shift_mode_aligned
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 
 # ----------------------------------------------------------------------------
 # Scan inputs
@@ -150,6 +160,42 @@ foreach port [get_ports scan_in*] {
       -buffer_name scan_in_delay -net_name scan_in_delay_net
     estimate_parasitics -placement
   }
+}
+
+# ----------------------------------------------------------------------------
+# Functional inputs at the tester
+# ----------------------------------------------------------------------------
+
+# The placement estimate gives the long wires from the functional input pins
+# more delay than extraction does. After a repair to SHIFT_HOLD_MARGIN, sign-
+# off read up to 14 ps less hold from them than this stage (run F09,
+# s_axis_tvalid), so each keeps TESTER_IN_HOLD_MARGIN (ps), with a delay cell
+# ahead of its worst endpoint in each round.
+set tester_inputs [get_ports -filter "direction == input" {s_axis_* pix_* s_axil_* div_align}]
+for { set round 0 } { $round < $::env(CLOCK_DELAY_LIMIT) } { incr round } {
+  set inserted 0
+  foreach port $tester_inputs {
+    set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+    if { $path eq "" || [get_property $path slack] >= $::env(TESTER_IN_HOLD_MARGIN) } {
+      continue
+    }
+    set endpoint [get_property $path endpoint]
+    if { [$endpoint is_top_level_port] } {
+      utl::error FLW 953 "Hold from [get_full_name $port] ends at port [get_full_name $endpoint]."
+    }
+    set iterm [sta::sta_to_db_pin $endpoint]
+    lassign [iterm_centre $iterm] x y
+    insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [[$iterm getNet] getName] \
+      -load_pins $endpoint -location [list [to_um $x] [to_um $y]] \
+      -buffer_name tester_in_delay -net_name tester_in_delay_net
+    incr inserted
+  }
+  puts $report "tester inputs, round $round: $inserted delay cells"
+  puts "shift mode: tester inputs, round $round, $inserted delay cells"
+  if { $inserted == 0 } {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 detailed_placement

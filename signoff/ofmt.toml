@@ -111,6 +111,15 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift mode, and the reset pins are held high through every shift"
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# Hold margin for chip integration, over every mode and corner
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+# ============================================================================
 # Inserted logic
 # ============================================================================
 
