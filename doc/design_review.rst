@@ -58,7 +58,7 @@ DR-8   The context RAM turned south is 42 um wide   minor     Context RAM uprigh
        and does not fit the 18 um west band.                  in the south band, pins facing east.         orientations, and the layout picture.
 DR-9   Early macro clock pins can push clk_h skew   minor     The 80 ps limit counts macro clock pins.     Clock skew script, with macro clock pins
        past 80 ps.                                            Registers are planned within 40 ps and the   counted as sinks.
-                                                              macros at most 30 ps early.
+                                                              macros one tree level early, 20 to 40 ps.
 R2-1   The scoreboard misses tiles that do not      serious   Every dispatched tile marks its column,      Bench run ``narrow_wide``.
        read the RAM (tile row 0, forwarded                    with a tag. The mark clears only at the
        tiles), so a later row reads a stale word.             write-back of the newest tile of that

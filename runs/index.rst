@@ -12,7 +12,9 @@ Tideland-OFMT run record
 
 Every flow run that decided something is listed in the following table, with
 its record. Slack is at SS in mode func, in ps, worst over the three clocks
-unless noted, and hold is the worst at FF. Overflow is the global-route
+unless noted, and hold is the worst at FF, as the flow's final report gives
+it with both corners in one session. For clk_h it lies below sign-off's
+figure, which the record of each run gives. Overflow is the global-route
 overflow, or the placement overflow before routing. A dash marks a figure
 that the stage does not give.
 
@@ -28,6 +30,9 @@ F04     6a1f338  GDS, make signoff  +112     0      +0.3   0          0     5,88
 F05     22682f2  GDS, make signoff  +112     0      +0.3   0          fail  5,887      47,529
 F06     5685c2a  GDS, from the ECO  +112     0      +0.3   0          0     5,887      47,529
 F07     4947166  GDS, make signoff  +112     0      +0.3   0          0     5,887      47,529
+F08     1074560  GDS, from the tree +119     0      +6.5   0          \-    6,084      50,241
+F09     1074560  GDS, from the tree +118     0      +8.4   0          \-    6,096      50,407
+F10     6ab7ba7  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -70,6 +75,23 @@ S12     baac087  full run with --record,    PASS, runs/signoff.csv written (reco
 S13     4947166  full run from make         PASS, 29 checks, record within 2% of
                  signoff in a clean clone   runs/signoff.csv (record F07)
                  (F07)
+S14     1074560  early, on F07's placed     PASS, 5 checks, with the new placed-
+                 database                   database gate (record G01)
+S15     1074560  bench, coverage, mutants,  PASS; run ``divider`` with ``+capture``,
+                 gatesim                    mutants 29 of 30 and 19 of 20 (survivors
+                                            12, 90), coverage lines 100%, branches
+                                            99.3% (record M02)
+S16     1074560  timing, goals, on F08      FAIL: goal hold_slack_ns, +4.1 ps in mode
+                                            shift at FF against 10 ps (record F08)
+S17     1074560  timing, goals, on F09      FAIL: goal hold_slack_ns, +5.4 ps in mode
+                                            shift at FF against 10 ps (record F08)
+S18     6ab7ba7  full run from make         FAIL only on the record, cell area 3.8%
+                 signoff in a clean clone   over runs/signoff.csv; hold goal met at
+                 (F10)                      +17.4 ps (record F08)
+S19     6ab7ba7  full run with --record,    PASS, 28 checks, runs/signoff.csv written
+                 F10                        (record F08)
+S20     6ab7ba7  full run, F10              PASS, 29 checks, record within 2% of
+                                            the new runs/signoff.csv (record F08)
 ======= ======== ========================== ==========================================
 
 3. Own checks

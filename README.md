@@ -11,67 +11,80 @@ eight-macro double-buffered row buffer).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F04 (commit 6a1f338), which
-equals that of the signed-off run F07 but for one cell's threshold flavour:
-the row buffer row flush with the north edge in facing pairs, the context
-RAM at the west edge, the logic in the south band, and the signal wiring on
-M3 to M7. It was made with `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by
+The picture shows the routed design of run F10 (commit 6ab7ba7): the row
+buffer row flush with the north edge in facing pairs, the context RAM at the
+west edge, the logic in the south band, and the signal wiring on M3 to M7.
+It was made with `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by
 `flow/image.tcl` from the final database.
 
 **Sign-off.** `make signoff` ran end to end in a clean clone of commit
-4947166, from an empty build folder (run F07, 66 min on 8 threads). The
-sign-off command's verdict is SIGNOFF PASS: every check passed in modes
-func and shift at SS, TT and FF, and the main figures lie within 2% of
-`runs/signoff.csv`, which run F06 recorded. Every script of the project
-passed too. The RTL is frozen at commit 14080cb (`runs/index.rst`,
-section 4).
+6ab7ba7, from an empty build folder (run F10, 73 min on 8 threads). Every
+check of the sign-off command passed in modes func and shift at SS, TT and
+FF, the 10 ps hold margin included, except the record: the hold cells had
+grown the cell area by 3.8% over `runs/signoff.csv`, which run F06 had
+written. `signoff run --record` on F10's build then gave SIGNOFF PASS and
+wrote `runs/signoff.csv` again (run S19), and a plain run after it compared
+the figures with that record (run S20, see `runs/index.rst`). Every script
+of the project passed. The RTL is frozen at commit 14080cb
+(`runs/index.rst`, section 4).
 
 ## Targets and results
 
 The targets of the specification and the measured figures are listed below.
-Each figure names its run (records in `runs/`). F07 is the `make signoff`
-of commit 4947166 in a clean clone, whose figures equal those of run F06,
-and S07 the sign-off function run at commit 54918f6.
+Each figure names its run (records in `runs/`). F10 is the `make signoff`
+of commit 6ab7ba7 in a clean clone, S15 the sign-off function run with the
+capture-mode bench phase, and the CI run is that of commit 6ab7ba7 in a
+clean clone.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | F07 | met |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | F07 | met |
-| Setup, 5% OCV, both modes | >= 0 | +112.0 ps (func, SS) | F07 | met |
-| Hold at SS and FF, both modes | >= 0 | func +6.9 ps, shift +1.6 ps (FF) | F07 | met |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +112.0 ps (clk to clk) at SS | F07 | met |
-| clk insertion delay | <= 350 ps | 327.5 ps at SS, 211.9 ps at FF | F07 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 341.6 ps, clk_q 323.4 ps at SS | F07 | met |
-| Skew within a domain, macros counted | <= 80 ps | 36.8 ps at SS, 37.3 ps at FF | F07 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -44.2 to +45.4 ps at SS | F07 | met |
-| Signal slew | <= 0.32 ns | no pin over; 2 pins at up to 0.357 ns in F04 before the ECO stage | F07 | met |
-| SLVT share of cells | <= 32% | 10.10% | F07 | met |
-| Static IR drop per rail | <= 3% | 1.63%, feed points on M9 at 40 um | F07 | met |
-| Starting utilization | 53% | 52.98% (53.47% with taps) | CI run at 52ccc8c | met |
-| Aspect ratio | 1:1 to 1.3:1 | 1.297 (203.0 x 156.6 um core) | CI run at 52ccc8c | met |
-| Placed cells | about 48,000 | 47,529, ENGINES = 4 | F07 | met |
-| DRC, LVS | clean | both pass | F07 | met |
-| Gate-level simulation, equivalence, crossings | pass | all pass | F07 | met |
-| Coverage, mutants | 90% lines and branches | lines 100%, branches 98.3%; mutants 29 of 30, 19 of 20 | F07, S07 | met |
-| Power in the sustained workload | reported | 29.1 mW | F07 | - |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | F10 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | F10 | met |
+| Setup, 5% OCV, both modes | >= 0 | +114.5 ps (func, SS) | F10 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +18.1 ps, shift +17.4 ps (FF); +48.3 ps at SS | F10 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +114.5 ps at SS | F10 | met |
+| clk insertion delay | <= 350 ps | 327.2 ps at SS, 211.7 ps at FF | F10 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 345.6 ps, clk_q 323.6 ps at SS | F10 | met |
+| Skew within a domain, macros counted | <= 80 ps | 52.9 ps at SS, 39.1 ps at FF (clk_h, macro pins 20 to 40 ps early) | F10 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -48.9 to +49.2 ps at SS | F10 | met |
+| Signal slew | <= 0.32 ns | no pin over; the ECO stage swapped the drivers of 5 pins | F10 | met |
+| SLVT share of cells | <= 32% | 9.49% | F10 | met |
+| Static IR drop per rail | <= 3% | 1.64%, feed points on M9 at 40 um | F10 | met |
+| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | F10 | met |
+| Starting utilization | 53% | 52.90% (53.39% with taps) | CI, 6ab7ba7 | met |
+| Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 6ab7ba7 | met |
+| Placed cells | about 48,000 | 50,571, ENGINES = 4; 3,042 more than F07, nearly all hold and delay cells | F10 | met |
+| DRC, LVS | clean | both pass | F10 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | F10 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | F10, S15 | met |
+| Power in the sustained workload | reported | 29.2 mW | F10 | - |
 
 ## Open items
 
 `signoff/pending` is empty. The following points remain open or weak.
 
-- Shift hold at FF is +1.6 ps and func hold at FF +6.9 ps: met, with little
-  to spare.
+- The hold margin rests on a top whose extraction lies within 10% of the
+  block's wire delays beyond the 5% derate, and whose input drivers are no
+  stronger than BUFx16f (specification 12, integration notes 6).
+- The flow's placement estimate gives the long wires from the functional
+  input pins up to 14 ps more delay than extraction. The shift stage keeps
+  35 ps on those paths to make up for it, with 165 delay cells; the
+  estimate itself is unchanged (`runs/f08_hold_margin.rst`).
 - The hand-off Liberty views have arcs only for ports timed against clk.
   OpenSTA's `write_timing_model` writes none for ports on the generated
   clocks clk_h and clk_q.
-- The flow's OpenSTA sessions pass no clock edge through an ICG whose SE is
-  held at 1, so the shift stage lifts the case on `scan_en` to time the
-  gated registers. The placed-database check still counts, rather than
-  fails on, the registers that `check_setup` reports unclocked in mode
-  shift. Sign-off's own constrained check passes.
-- Mutants 12 (scan clock at the clk mux, not visible in an RTL run) and 90
-  (engine flush in the loop control, not visible at the pins within the
-  specified reset length) survive (`runs/m01_mutant_baseline.rst`).
+- The placed-database gate accepts the second clock that OpenSTA's clock
+  network gives the clk_core registers in mode shift only behind the clk
+  mux instance `u_clocks.u_clk_mux.u_cell`, by name. A renamed mux makes the
+  gate fail, not pass (`runs/g01_placed_gate.rst`).
+- In capture mode (test_mode = 1, scan_en = 0) the crossings see no mid edge,
+  so the clk and clk_h domains stay flushed and only the control port works
+  (specification 7.5). A functional test at scan_clk cannot exercise the
+  datapath.
+- Mutants 12 (scan clock at the clk mux) and 90 (engine flush in the loop
+  control) survive. The bench now runs capture mode, but the clk domain
+  reaches no pin there, and no specified flush ends before the loop does
+  (`runs/m02_surviving_mutants.rst`).
 
 ## Test command
 
@@ -85,7 +98,7 @@ sign-off of the placed database, and the floorplan and scan targets.
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
 (scan shift, four-state reset, clock report and path groups in both modes,
-SLVT share). It takes about 70 minutes on 8 threads and is not part of CI.
+SLVT share). It takes about 75 minutes on 8 threads and is not part of CI.
 
 ## Tools
 
