@@ -33,7 +33,7 @@ SDC          := $(or $(SDC_FILE),constraints/func.sdc)
 PLACED       := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: synth floorplan global-place place cts route final gds handoff signoff signoff-checks ci-flow check-placed \
-        check-floorplan figures print-placed clean-flow FORCE
+        check-floorplan figures print-placed clean-flow model-check-SS model-check-FF FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -181,7 +181,40 @@ handoff: $(FINAL).gds $(FINAL).odb
 	ODB=$(FINAL).odb CORNER=FF LIBS="$(FAST_LIBS)" SPEF=$(FINAL).spef SDC=$(HANDOFF_LOGS)/model.sdc \
 	  OUT=$(HANDOFF) $(OPENROAD) flow/handoff_views.tcl > $(HANDOFF_LOGS)/views_FF.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/views_FF.log; exit 1; }
+	for corner in SS FF; do \
+	  libs="$(SLOW_LIBS)"; delay=max; [ $$corner = FF ] && { libs="$(FAST_LIBS)"; delay=min; }; \
+	  arcs=$(HANDOFF_LOGS)/$$corner.arcs; rm -f $$arcs; \
+	  env ODB=$(FINAL).odb LIBS="$$libs" SPEF=$(FINAL).spef MODE_SDC=constraints/func.sdc \
+	    CLOCKS="clk clk_h clk_q" MODEL_DELAY=$$delay OUT=$$arcs \
+	    $(OPENROAD) flow/handoff_arcs.tcl > $(HANDOFF_LOGS)/arcs_func_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/arcs_func_$$corner.log; exit 1; }; \
+	  env ODB=$(FINAL).odb LIBS="$$libs" SPEF=$(FINAL).spef MODE_SDC=constraints/shift.sdc \
+	    CLOCKS=scan_clk PORTS="scan_*" MODEL_DELAY=$$delay OUT=$$arcs \
+	    $(OPENROAD) flow/handoff_arcs.tcl > $(HANDOFF_LOGS)/arcs_shift_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/arcs_shift_$$corner.log; exit 1; }; \
+	  tclsh flow/handoff_merge.tcl $(HANDOFF)/ofmt_$$corner.lib $$arcs || exit 1; \
+	done
 	@ls -l $(HANDOFF)
+
+# Each Liberty model in a wrapper against the routed block, port by port,
+# in the top's view (scripts/model_check.tcl). The model side runs in sta,
+# which links a netlist without a technology.
+MODEL_CHECK := $(WORK_HOME)/model_check
+
+model-check-SS model-check-FF: model-check-%:
+	@mkdir -p $(MODEL_CHECK)
+	@for mode in func shift; do \
+	  env SIDE=layout MODE=$$mode CORNER=$* ODB=$(FINAL).odb SPEF=$(FINAL).spef LIBS="$(call CORNER_LIBS,$*)" \
+	    OUT=$(MODEL_CHECK)/layout_$${mode}_$*.tsv $(OPENROAD) scripts/model_check.tcl \
+	    > $(MODEL_CHECK)/layout_$${mode}_$*.log 2>&1 || { tail -5 $(MODEL_CHECK)/layout_$${mode}_$*.log; exit 1; }; \
+	  env SIDE=model MODE=$$mode CORNER=$* MODEL=$(HANDOFF)/ofmt_$*.lib NETLIST=$(HANDOFF)/ofmt.v \
+	    OUT=$(MODEL_CHECK)/model_$${mode}_$*.tsv sta -no_splash -exit scripts/model_check.tcl \
+	    > $(MODEL_CHECK)/model_$${mode}_$*.log 2>&1 || { tail -5 $(MODEL_CHECK)/model_$${mode}_$*.log; exit 1; }; \
+	done
+	@env SIDE=compare CORNER=$* OUT=$(MODEL_CHECK)/compare_$*.txt \
+	  LAYOUT_TSV="$(MODEL_CHECK)/layout_func_$*.tsv $(MODEL_CHECK)/layout_shift_$*.tsv" \
+	  MODEL_TSV="$(MODEL_CHECK)/model_func_$*.tsv $(MODEL_CHECK)/model_shift_$*.tsv" \
+	  tclsh scripts/model_check.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -194,6 +227,7 @@ handoff: $(FINAL).gds $(FINAL).odb
 # give the verdicts.
 SIGNOFF_LOGS  := $(WORK_HOME)/signoff
 CORNER_LIBS    = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+TYPICAL_LIBS   = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(call ORFS_VAR,ADDITIONAL_LIBS)
 
 signoff:
 	@rm -rf $(WORK_HOME) $(HANDOFF)
@@ -226,12 +260,20 @@ signoff-checks:
 	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
 	  check clock_report_$${mode}_FF env ODB=$(FINAL).odb SDC=$$sdc CORNER=FF LIBS="$(call CORNER_LIBS,FF)" \
 	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
+	  check clock_report_$${mode}_TT env ODB=$(FINAL).odb SDC=$$sdc CORNER=TT LIBS="$(TYPICAL_LIBS)" \
+	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
 	done; \
 	check path_groups_SS env ODB=$(FINAL).odb CORNER=SS LIBS="$(call CORNER_LIBS,SS)" SPEF=$(FINAL).spef \
 	  $(OPENROAD) scripts/path_groups.tcl; \
 	check path_groups_FF env ODB=$(FINAL).odb CORNER=FF LIBS="$(call CORNER_LIBS,FF)" SPEF=$(FINAL).spef \
 	  $(OPENROAD) scripts/path_groups.tcl; \
+	check path_groups_shift_SS env ODB=$(FINAL).odb SDC=constraints/shift.sdc CORNER=SS LIBS="$(call CORNER_LIBS,SS)" \
+	  SPEF=$(FINAL).spef $(OPENROAD) scripts/path_groups.tcl; \
+	check path_groups_shift_FF env ODB=$(FINAL).odb SDC=constraints/shift.sdc CORNER=FF LIBS="$(call CORNER_LIBS,FF)" \
+	  SPEF=$(FINAL).spef $(OPENROAD) scripts/path_groups.tcl; \
 	check slvt_share env ODB=$(FINAL).odb $(OPENROAD) scripts/slvt_share.tcl; \
+	check model_check_SS $(MAKE) --no-print-directory model-check-SS; \
+	check model_check_FF $(MAKE) --no-print-directory model-check-FF; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL ($$passed passed, failed:$$failed)"; exit 1; fi; \
 	echo "signoff-checks: PASS ($$passed passed)"
 

@@ -97,6 +97,12 @@ S20     6ab7ba7  full run, F10              PASS, 29 checks, record within 2% of
 3. Own checks
 =============
 
+The hand-off timing models of run F10's final database, built again with
+their port arcs, agreed with the routed block within 2 ps at all 339 timed
+ports at SS and at FF (record H01). With one arc removed, the comparison
+failed. The clock reports at TT and the path groups of mode shift on the
+same database passed, and each failed on a planted bad input (record T01).
+
 The four-state simulation (``scripts/sim_fourstate.sh``) passed at commit
 3f42b58, with every control output known in the 200 clk cycles after reset.
 Run once with the ``div_align`` pulse removed from its stimulus, it failed on

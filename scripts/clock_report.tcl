@@ -2,9 +2,9 @@
 # clock_report.tcl : clock insertion, skew, crossing alignment and slew
 # ============================================================================
 
-# Run once for each mode and corner, with ODB, SDC, CORNER (SS or FF) and
-# LIBS (that corner's Liberty files) in the environment, and SPEF once the
-# layout is extracted. Only one corner is loaded, because with several a
+# Run once for each mode and corner, with ODB, SDC, CORNER (SS, TT or FF)
+# and LIBS (that corner's Liberty files) in the environment, and SPEF once
+# the layout is extracted. Only one corner is loaded, because with several a
 # generated clock's latency mixes them. Figures come from per-pin arrivals,
 # because report_clock_latency and report_clock_skew count a divided clock's
 # source latency twice.
@@ -33,14 +33,60 @@ foreach file [concat $::env(ODB) $::env(SDC) $::env(LIBS) $spef] {
   }
 }
 
-# A kit library of another corner would mix corners in this session
+# A kit library of another corner would mix corners in this session. Each
+# kit library must carry the corner in its name and state the corner's
+# nominal voltage and temperature in its header. The macro models are
+# typical-only and serve every corner.
+set corner_conditions [dict create SS {0.63 100} TT {0.7 25} FF {0.77 0}]
+if { ![dict exists $corner_conditions $corner] } {
+  puts "FAIL: corner $corner is none of [join [dict keys $corner_conditions] {, }]"
+  puts "clock_report: FAIL, unknown corner"
+  exit 1
+}
+
+proc library_conditions { file } {
+  set stream [open $file]
+  if { [string match *.gz $file] } {
+    zlib push gunzip $stream
+  }
+  set voltage ""
+  set temperature ""
+  while { [gets $stream line] >= 0 && ($voltage eq "" || $temperature eq "") } {
+    if { [regexp {^\s*cell\s*\(} $line] } {
+      break
+    }
+    regexp {^\s*nom_voltage\s*:\s*([-0-9.]+)} $line -> voltage
+    regexp {^\s*nom_temperature\s*:\s*([-0-9.]+)} $line -> temperature
+  }
+  close $stream
+  return [list $voltage $temperature]
+}
+
+lassign [dict get $corner_conditions $corner] corner_voltage corner_temperature
+set kit_libraries 0
 foreach lib $::env(LIBS) {
   set name [file tail $lib]
-  if { [string match asap7sc7p5t_* $name] && ![string match *_${corner}_* $name] } {
-    puts "FAIL: $name is not a $corner library"
-    puts "clock_report: FAIL, mixed corners"
-    exit 1
+  if { ![string match asap7sc7p5t_* $name] } {
+    continue
   }
+  incr kit_libraries
+  lassign [library_conditions $lib] voltage temperature
+  if { ![string match *_${corner}_* $name] } {
+    puts "FAIL: $name is not a $corner library"
+  } elseif { ![string is double -strict $voltage] || ![string is double -strict $temperature] } {
+    puts "FAIL: $name states no nominal voltage and temperature"
+  } elseif { abs($voltage - $corner_voltage) > 1e-6 || abs($temperature - $corner_temperature) > 1e-6 } {
+    puts "FAIL: $name is characterized at $voltage V, $temperature C, not at $corner ($corner_voltage V, $corner_temperature C)"
+  } else {
+    continue
+  }
+  puts "clock_report: FAIL, mixed corners"
+  exit 1
+}
+if { $kit_libraries == 0 } {
+  puts "FAIL: LIBS holds no ASAP7 library of corner $corner"
+  puts "clock_report: FAIL, missing input"
+  exit 1
 }
 
 suppress_message STA 1212

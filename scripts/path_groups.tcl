@@ -1,9 +1,9 @@
 # ============================================================================
-# path_groups.tcl : worst slack between clk, clk_h and clk_q
+# path_groups.tcl : worst slack of every clock pair
 # ============================================================================
 
-# Run once for each corner, with ODB, CORNER (SS or FF) and LIBS (that
-# corner's Liberty files) in the environment, SPEF once the layout is
+# Run once for each mode and corner, with ODB, CORNER (SS or FF) and LIBS
+# (that corner's Liberty files) in the environment, SPEF once the layout is
 # extracted, and SDC for constraints other than mode func's. Slack is only
 # reported here, because sign-off judges it.
 
@@ -33,14 +33,60 @@ foreach file [concat $::env(ODB) $sdc $::env(LIBS) $spef] {
   }
 }
 
-# A kit library of another corner would mix corners in this session
+# A kit library of another corner would mix corners in this session. Each
+# kit library must carry the corner in its name and state the corner's
+# nominal voltage and temperature in its header. The macro models are
+# typical-only and serve every corner.
+set corner_conditions [dict create SS {0.63 100} TT {0.7 25} FF {0.77 0}]
+if { ![dict exists $corner_conditions $corner] } {
+  puts "FAIL: corner $corner is none of [join [dict keys $corner_conditions] {, }]"
+  puts "path_groups: FAIL, unknown corner"
+  exit 1
+}
+
+proc library_conditions { file } {
+  set stream [open $file]
+  if { [string match *.gz $file] } {
+    zlib push gunzip $stream
+  }
+  set voltage ""
+  set temperature ""
+  while { [gets $stream line] >= 0 && ($voltage eq "" || $temperature eq "") } {
+    if { [regexp {^\s*cell\s*\(} $line] } {
+      break
+    }
+    regexp {^\s*nom_voltage\s*:\s*([-0-9.]+)} $line -> voltage
+    regexp {^\s*nom_temperature\s*:\s*([-0-9.]+)} $line -> temperature
+  }
+  close $stream
+  return [list $voltage $temperature]
+}
+
+lassign [dict get $corner_conditions $corner] corner_voltage corner_temperature
+set kit_libraries 0
 foreach lib $::env(LIBS) {
   set name [file tail $lib]
-  if { [string match asap7sc7p5t_* $name] && ![string match *_${corner}_* $name] } {
-    puts "FAIL: $name is not a $corner library"
-    puts "path_groups: FAIL, mixed corners"
-    exit 1
+  if { ![string match asap7sc7p5t_* $name] } {
+    continue
   }
+  incr kit_libraries
+  lassign [library_conditions $lib] voltage temperature
+  if { ![string match *_${corner}_* $name] } {
+    puts "FAIL: $name is not a $corner library"
+  } elseif { ![string is double -strict $voltage] || ![string is double -strict $temperature] } {
+    puts "FAIL: $name states no nominal voltage and temperature"
+  } elseif { abs($voltage - $corner_voltage) > 1e-6 || abs($temperature - $corner_temperature) > 1e-6 } {
+    puts "FAIL: $name is characterized at $voltage V, $temperature C, not at $corner ($corner_voltage V, $corner_temperature C)"
+  } else {
+    continue
+  }
+  puts "path_groups: FAIL, mixed corners"
+  exit 1
+}
+if { $kit_libraries == 0 } {
+  puts "FAIL: LIBS holds no ASAP7 library of corner $corner"
+  puts "path_groups: FAIL, missing input"
+  exit 1
 }
 
 suppress_message STA 1212
@@ -110,17 +156,51 @@ if { $::clock_tree_built } {
 }
 
 set mode [file rootname [file tail $sdc]]
+set shift [expr { $mode eq "shift" || ([llength [get_clocks -quiet scan_clk]] && ![llength [get_clocks -quiet clk_h]]) }]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# mode shift every register behind an engine clock gate would be untimed.
+# The case on scan_en is lifted, as in the flow's shift stage. The scan
+# flops' functional inputs are then timed as well, which adds paths and
+# hides none.
+set scan_enable [get_ports scan_en]
+if { $shift && [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] eq "1" } {
+  unset_case_analysis $scan_enable
+}
+
 puts [format "path_groups: mode %s, corner %s, %s" $mode $corner $::env(ODB)]
 puts [format "path_groups: parasitics %s, clock tree %s" \
   [expr { $spef ne "" ? $spef : "estimated from placement" }] \
   [expr { $::clock_tree_built ? "built" : "not built, ideal clocks" }]]
 
-set clocks {clk clk_h clk_q}
-foreach clock $clocks {
+# Mode func needs paths both ways between every two of its clocks. In mode
+# shift scan_clk replaces all three, so only its own group must have paths,
+# and clk is left on the held divider.
+if { $shift } {
+  set expected {scan_clk}
+} else {
+  set expected {clk clk_h clk_q}
+}
+foreach clock $expected {
   if { [llength [get_clocks -quiet $clock]] == 0 } {
     puts "FAIL: clock $clock is not defined by $sdc"
     puts "path_groups: FAIL, clocks missing"
     exit 1
+  }
+}
+set clocks $expected
+foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+  if { $clock ni $clocks } {
+    lappend clocks $clock
+  }
+}
+
+set required {}
+foreach from $expected {
+  foreach to $expected {
+    if { $from ne $to || $shift } {
+      lappend required "$from $to"
+    }
   }
 }
 
@@ -128,8 +208,8 @@ foreach clock $clocks {
 # Exceptions between the clocks
 # ============================================================================
 
-# The clocks are synchronous and fully timed, so any false path, clock group,
-# multicycle or path delay among them is a finding.
+# Every clock of a mode is fully timed against the others, so any false
+# path, clock group, multicycle or path delay among them is a finding.
 
 # The constraints as read, one command a line
 set written [file join [expr { [info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp" }] path_groups_[pid].sdc]
@@ -225,7 +305,7 @@ if { $exceptions == 0 } {
 # Worst slack of every launch and capture pair
 # ============================================================================
 
-# A pair of different clocks without a constrained path is a finding
+# A required pair without a constrained path is a finding
 proc endpoint_paths { from to side } {
   return [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
             -group_path_count 1000000 -endpoint_path_count 1]
@@ -233,7 +313,9 @@ proc endpoint_paths { from to side } {
 
 puts ""
 puts [format "Path groups, mode %s, corner %s, worst slack (ps)" $mode $corner]
-puts [format "%-6s %-7s %10s %9s %10s %9s" launch capture "setup WNS" endpoints "hold WNS" endpoints]
+set name_width [tcl::mathfunc::max {*}[lmap clock $clocks { string length $clock }]]
+set columns "%-[expr { max(6, $name_width) }]s %-[expr { max(7, $name_width) }]s"
+puts [format "$columns %10s %9s %10s %9s" launch capture "setup WNS" endpoints "hold WNS" endpoints]
 foreach from $clocks {
   foreach to $clocks {
     set row [list $from $to]
@@ -248,14 +330,14 @@ foreach from $clocks {
       }
       if { [llength $paths] == 0 } {
         lappend row - 0
-        if { $from ne $to } {
+        if { "$from $to" in $required } {
           fail "no constrained [expr { $side eq "max" ? "setup" : "hold" }] path from $from to $to"
         }
       } else {
         lappend row [format %.1f $worst] [llength $paths]
       }
     }
-    puts [format "%-6s %-7s %10s %9d %10s %9d" {*}$row]
+    puts [format "$columns %10s %9d %10s %9d" {*}$row]
   }
 }
 
