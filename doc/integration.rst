@@ -7,47 +7,191 @@
 Tideland-OFMT integration notes
 ==================================
 
-1. Clocks
+The block ``ofmt`` is one flat hard macro in ASAP7. It takes coded blocks from
+the fetch DMA at its west edge, hands raster lines to the display engine at
+its east edge, and has its control port, clocks, resets and test pins on the
+south edge. It runs from one 800 MHz clock, ``clk``, and makes clk_h and clk_q
+from it on the block. The row buffer macros stand along the north edge, which
+has no pin. The figures below come from run F10, the ``make signoff`` run in a
+clean clone that the run record describes, unless another source is named.
+
+1. Pins
+=======
+
+The abstract of run F10 gives a die of 206.496 x 163.080 um (33,675.4 um2),
+with its origin at the lower-left corner. The core is inset by 2.16 um on
+every side. Each signal pin is a 0.024 x 0.084 um rectangle at the die edge,
+on M4 at the west and east edges and on M5 at the south edge. The 394 signal
+pins are listed in the following table, read from that abstract, with the
+span that each group covers along its edge, measured from the origin.
+
+====== ===== ============================================ =======================
+Edge   Layer Ports                                        Span along edge (um)
+====== ===== ============================================ =======================
+West   M4    ``s_axis_tdata[127:0]``, ``s_axis_tvalid``,  y 46.176 to 58.776
+             ``s_axis_tready``, ``s_axis_tlast``,
+             ``s_axis_tuser``
+East   M4    ``pix_data[127:0]``, ``pix_valid``,          y 60.768 to 159.384
+             ``pix_ready``, ``pix_sof``, ``pix_eol``
+South  M5    ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, x 12.576 to 41.976
+             ``s_axil_awready``, ``s_axil_wdata[31:0]``,
+             ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
+             ``s_axil_wready``, ``s_axil_bvalid``,
+             ``s_axil_bready``
+South  M5    ``s_axil_bresp[1:0]``                        x 86.112 to 86.232
+South  M5    ``scan_clk``, ``rst_h_n``, ``rst_q_n``,      x 87.264 to 87.864
+             ``rst_n``, ``test_mode``, ``div_align``,
+             ``scan_en``, in that order from west
+South  M5    ``clk``                                      x 102.240 to 102.264
+South  M5    ``scan_in[7:0]``, ``scan_out[7:0]``          x 105.312 to 106.968
+South  M5    ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, x 120.288 to 125.016
+             ``s_axil_arready``, ``s_axil_rdata[31:0]``,
+             ``s_axil_rresp[1:0]``, ``s_axil_rvalid``,
+             ``s_axil_rready``
+====== ===== ============================================ =======================
+
+The sides and the order along the south edge agree with the flow's pin
+constraints. The coded input enters above the context RAM, and ``clk`` lies
+within 1 um of the core's centre line (x 103.248). The write side of the
+control port lies west of the test and reset pins and the read side east of
+the scan pins. The abstract marks ``clk`` and ``scan_clk`` as signal pins
+(``USE SIGNAL``). The supply pins are the M9 straps of section 7.
+
+2. Clocks
 =========
 
-The block takes ``clk`` from the SoC PLL branch at the south edge and divides
-it by 2 and by 4 on the block. The fetch DMA, fabric and display engine
-divide the same branch and time their ports against their own matching
-latency, so the block's port budgets count from the mean arrival of clk_h or
-clk_q at its port registers. The measured insertion delays are given in the
-README and in the run records, and must be matched by the neighbours' trees
-within the skew that their budgets leave.
+2.1 Connection
+--------------
 
-The dividers of the block and of its neighbours must rise on the same clk
-edge. The SoC clock controller therefore drives ``div_align`` high for one
-clk cycle, synchronous to clk, to all dividers at once. The clk edge that
-samples the pulse is phase 0 of clk_h and clk_q in every divider. The
-block's divider takes the pulse through a capture register and runs in that
-phase from the next edge on (specification 6.2).
-``div_align`` must meet an input delay of at most 0.50 ns and at least
-0.10 ns, counted from the mean arrival of clk at the block's registers. The pulse must be given after
-power-up and before any reset is released, and again after any event that
-stops clk.
+``clk`` comes from the SoC PLL branch to the south pin. The divider, two flops
+clocked by ``clk``, sits beside the pin and makes clk_h (clk / 2, 400 MHz) and
+clk_q (clk / 4, 200 MHz), each with 50% duty. In run F10, ``clk`` reaches the
+divider flops 25.0 ps after the pin at SS and 15.0 ps after it at FF. No
+divided clock leaves the block. The fetch DMA, the fabric and the display
+engine divide the same branch in dividers of their own, which the
+``div_align`` pulse aligns with the block's.
 
-2. Test mode
-============
+Paths between clk, clk_h and clk_q are synchronous and timed as single-cycle
+paths, with no false path or clock group among them (the block
+specification, section 6.1). The neighbours time their ports against their
+own matching latency, so the block's port budgets count from the mean arrival
+of each clock at its port registers (section 4).
+
+2.2 Divider alignment
+---------------------
+
+The SoC clock controller aligns every divider on the branch with one pulse on
+``div_align``, synchronous to clk and driven to all dividers at once. Its
+requirements are listed in the following table.
+
+============================ ==============================================
+Item                         Requirement
+============================ ==============================================
+Pulse width                  exactly one clk cycle
+Input delay, maximum         0.50 ns after the mean arrival of clk at the
+                             block's registers
+Input delay, minimum         0.10 ns after the same arrival
+First pulse                  after power-up, before any reset is released
+Later pulses                 after any event that stops clk, and after the
+                             return to mode func
+============================ ==============================================
+
+The clk edge that samples the pulse is phase 0, the edge on which clk_h and
+clk_q rise together in every divider. The block takes the pulse through a
+capture register on the clk tree, because the divider flops sit at the root
+of that tree, ahead of the other port registers. The block's divider
+therefore sees the pulse one edge later and then loads the state of phase 1
+(``h`` = 0, ``q`` = 1). On the sampling edge itself it still steps in its old
+phase, and on the next edge clk_q rises if it was low. These are the only
+irregular edges. From then on clk_h rises on every second clk edge after
+phase 0 and clk_q on every fourth (the block specification, section 6.2).
+Until the first pulse the phase is undefined.
+
+2.3 Insertion delay
+-------------------
+
+The insertion delays from the clock pin are listed in the following table,
+as the project's clock report measured them on the routed layout and
+parasitics of run F10. Minimum and maximum are taken over the sinks of each
+tree, with the nine macro clock pins counted in clk_h. In mode shift
+``scan_clk`` drives all three trees.
+
+===== ======== ====== ====== ====== ====== ====== ======= =======
+Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
+===== ======== ====== ====== ====== ====== ====== ======= =======
+func  clk      350    291.4  327.2  187.2  211.7  35.8    24.5
+func  clk_h    420    292.8  345.6  181.5  220.6  52.9    39.1
+func  clk_q    420    291.5  323.6  184.4  223.2  32.1    38.8
+shift clk      \-     305.2  341.0  193.0  217.6  35.8    24.5
+shift clk_h    \-     323.6  376.5  198.6  237.7  52.9    39.1
+shift clk_q    \-     322.7  354.8  201.1  239.9  32.1    38.8
+===== ======== ====== ====== ====== ====== ====== ======= =======
+
+All values are in ps. The skew limit is 80 ps in every tree. The macro clock
+pins lie 32 to 41 ps ahead of the mean register arrival of clk_h at SS and
+22 to 29 ps ahead at FF, as the clock tree plan intends (the block
+specification, section 12). At TT in mode func the trees reach 249.0 ps
+(clk), 263.0 ps (clk_h) and 256.1 ps (clk_q), with skews of 25.3, 43.0 and
+35.3 ps, and in mode shift 258.1, 286.6 and 279.6 ps. The neighbours' trees
+must match these latencies within the skew that their port budgets leave.
+
+2.4 Test mode
+-------------
 
 ``test_mode`` and ``scan_en`` are static in each mode. ``test_mode`` may
 change only while ``clk`` and ``scan_clk`` are stopped low, because the clock
-muxes are AND-OR cells with no glitch protection. A reset of all three
-domains must follow every change of ``test_mode``, and a ``div_align`` pulse
-must follow the return to functional mode. The reset pins are held high
+muxes are AND-OR cells with no glitch protection. ``test_mode`` holds the
+divider flops, so the divided trees stay still in mode shift. A reset of all
+three domains must follow every change of ``test_mode``, and a ``div_align``
+pulse must follow the return to mode func. The reset pins are held high
 during a shift.
 
 3. Resets
 =========
 
-The three reset pins may be driven independently and asynchronously, each
-low for at least 8 clk_q cycles (40 ns). A reset of any one domain aborts the
-surface in progress at both streaming ports, so the fetch DMA and the display
-engine restart at a surface boundary. An AXI4-Lite access outstanding when
-``rst_h_n`` asserts gets no response, so the fabric resets its side of the
-control port with ``rst_h_n``.
+The block has one active-low reset pin for each clock domain, as listed in
+the following table. The pins may be driven independently and
+asynchronously. Each is synchronized in its own domain for assertion as well
+as release, so the clocks must run while a pin is low.
+
+=========== ======== ========================= ===================================
+Pin         Domain   Minimum low time          Resets
+=========== ======== ========================= ===================================
+``rst_n``   clk      8 clk_q cycles (40 ns)    engines, tile assembly
+``rst_h_n`` clk_h    8 clk_q cycles (40 ns)    input port, dispatcher,
+                                               reconstruction, row buffer writer,
+                                               control registers
+``rst_q_n`` clk_q    8 clk_q cycles (40 ns)    readout, output port
+=========== ======== ========================= ===================================
+
+At power-up the resets are applied in the following order.
+
+1. ``clk`` runs and the reset pins are low.
+2. The ``div_align`` pulse is given (section 2.2).
+3. The reset pins are released in any order, each after at least its
+   minimum low time.
+4. Within 8 clk_q cycles after the last pin rises, the flush ends and
+   ``s_axis_tready`` can rise. Beats are dropped until one with
+   ``s_axis_tuser`` = 1, which opens a new surface.
+
+The control port accepts a transfer within 4 clk_h cycles after ``rst_h_n``
+rises. An access offered in the first cycle after release completes
+normally, only later.
+
+A reset of any one domain aborts the surface in progress at both streaming
+ports, so the fetch DMA and the display engine restart at a surface
+boundary. ``s_axis_tready`` and ``pix_valid`` stay low while any domain is
+in reset or flushing. The ready and valid outputs of a domain fall one clock
+edge before its logic enters reset, so no transfer completes while the logic
+behind a port is in reset (the interface specification, section 7). The
+control registers are reset by ``rst_h_n`` alone. An AXI4-Lite access
+outstanding when ``rst_h_n`` asserts gets no response, so the fabric resets
+its side of the control port with ``rst_h_n``.
+
+The reset pins have no port budget. The block bounds the path from each pin
+to its synchronizer to one clk period (1.25 ns). In mode shift
+``test_mode`` bypasses the synchronizers, so the pins reach the reset logic
+directly.
 
 4. Port budgets
 ===============
@@ -62,34 +206,186 @@ Ports           Clock      Input max    Output max     Counted from
 ``s_axis_*``    clk_h      1.00 ns      1.00 ns        mean clk_h arrival
 ``pix_*``       clk_q      2.75 ns      2.75 ns        mean clk_q arrival
 ``s_axil_*``    clk_h      1.25 ns      1.25 ns        mean clk_h arrival
-``div_align``   clk        0.50 ns      -              mean clk arrival
+``div_align``   clk        0.50 ns      \-             mean clk arrival
 ``scan_*``      scan_clk   2.00 ns      2.00 ns        mean scan_clk arrival
 =============== ========== ============ ============== =====================
 
-5. Hand-off views
-=================
+Minimum delays are 0 ns, except 0.10 ns at ``div_align``. In mode shift the
+tester drives and strobes every functional pin against ``scan_clk`` with the
+2.00 ns budget of the scan ports. The constraints drive every input from a
+BUFx4_ASAP7_75t_R and load every output with 10 fF. In the hand-off
+constraints each port delay names as its reference the clock pin of the
+register nearest its clock's mean arrival. The sign-off of run F10 found the
+port registers within 36.2 ps of that mean.
 
-``make handoff`` writes the views below into ``build/handoff/``. None of them
-is kept in the repository.
+5. Hand-off timing models
+=========================
 
-=============== ==========================================================
-View            Contents
-=============== ==========================================================
-GDS             routed layout, kit cells and macros merged
-LEF             abstract of the block, pins and obstructions
-Liberty         timing models at SS and FF, written one corner a session
-Netlist         final Verilog netlist with scan
-SPEF            parasitics at each corner
-SDC             constraints of the modes func and shift
-=============== ==========================================================
+The Liberty models carry arcs for the ports of the clk_h and clk_q interfaces
+against the rising edge of ``clk``. Each arc includes the latency of the
+divided clock through the divider. The ``s_axis_*`` and ``s_axil_*`` ports
+are launched and captured only on the clk edges on which clk_h rises, which
+is every second edge from phase 0 after the ``div_align`` pulse. The
+``pix_*`` ports are launched and captured only on the edges on which clk_q
+rises, every fourth. The top therefore applies ``set_multicycle_path`` from
+and to ``clk`` with the multipliers listed in the following table.
+
+================================== ============ ===========
+Ports                              Setup        Hold
+================================== ============ ===========
+``s_axis_*``, ``s_axil_*`` (clk_h) 2            1
+``pix_*`` (clk_q)                  4            3
+================================== ============ ===========
+
+Every arc counts from the clock edge at the block's pin and holds the
+latency of the block's tree, so the models carry no clock tree path arcs.
+OpenSTA would take those as latency inside the model and move every check by
+them. The scan ports have arcs against ``scan_clk``, taken from mode shift.
+The reset pins keep the arcs that ``write_timing_model`` gives them, since
+the block bounds them by a maximum delay alone. Tied outputs and unread
+inputs have no arcs. An output arc carries one delay at a load of 10 fF, the
+latest in the SS model and the earliest in the FF model, so the SS model
+serves setup and the FF model hold.
+
+``make model-check-SS`` and ``make model-check-FF`` put each model into a
+wrapper with the budgets of section 4 and these multicycle paths, and
+compare every port's worst setup and hold slack with the routed block's. On
+run F10's layout all 339 ports with arcs agreed within 2 ps at both corners.
+In this view the budgets count from the clk edge at the block's pin, so the
+hold slack of an input is negative by about the block's insertion delay. The
+top's own tree, balanced to the insertion delays of section 2.3, supplies
+that latency to the neighbours' registers.
 
 6. Hold margin
 ==============
 
 The routed block keeps 10 ps of hold slack over the 8 ps hold uncertainty
-in both modes and at every corner (specification 12), and sign-off fails
-below it. The margin covers flat timing at the top, which extracts the
-block's wires again and drives its ports from the top's own cells. A top
-whose wire delays may differ from the block's extraction by more than 10%
-beyond the 5% derate, or that drives the block's inputs from cells stronger
-than BUFx16f, must time hold into the block flat.
+in both modes and at every corner (the block specification, section 12), and
+sign-off fails below it. In run F10 the worst hold slack was +18.1 ps in mode
+func and +17.4 ps in mode shift, both at FF. The margin covers flat timing at
+the top, which extracts the block's wires again and drives its ports from
+the top's own cells. A top whose wire delays may differ from the block's
+extraction by more than 10% beyond the 5% derate, or that drives the block's
+inputs from cells stronger than BUFx16f, must time hold into the block flat.
+
+7. Power grid
+=============
+
+The block's grid is made of M1 and M2 rails along the rows and straps on M5
+to M9, as listed in the following table (the block specification,
+section 13). The M5 straps over each macro join the macros' supply pins,
+which are M4 bars across the full width of each macro, and reach the core
+grid on M6.
+
+======== ========== ========= ==========================================
+Layer    Width um   Pitch um  Role
+======== ========== ========= ==========================================
+M1, M2   0.018      row       rails
+M5       0.120      5.40      straps over the cells
+M5       0.120      2.70      straps over each macro
+M6       0.288      5.40      straps
+M7       0.544      10.80     straps
+M8       1.6        20        chip grid
+M9       1.6        40        chip grid, block supply pins
+======== ========== ========= ==========================================
+
+The supply pins are the vertical M9 straps listed in the following table,
+each 1.600 um wide and running from y 2.151 to 160.929 um, as the abstract
+of run F10 gives them. The VDD and VSS straps stand 20 um apart.
+
+====== ======= ===================================================
+Net    Straps  Left edge x (um)
+====== ======= ===================================================
+VDD    5       23.360, 63.360, 103.360, 143.360, 183.360
+VSS    6       3.360, 43.360, 83.360, 123.360, 163.360, 203.360
+====== ======= ===================================================
+
+Static IR drop was analysed with feed points that stand in for the chip's
+bumps, one at the centre line of every M9 strap at y 22.160, 62.160, 102.160
+and 142.160 um. That gives 20 points on VDD and 24 on VSS, a 40 um array on
+each rail, with the supplies held ideal there. The power comes from the
+testbench's sustained workload at the typical corner (0.70 V), with glitch
+power left out. Each 256x128 macro is taken as active at 1.5 mW and the
+256x32 macro at 0.4 mW, added to what their Liberty views give. The results
+of run F10 are listed in the following table.
+
+=================================== ================== ===========
+Figure                              Run F10            Limit
+=================================== ================== ===========
+Power, sustained workload           29.2 mW            \-
+Macros' part of it (estimate)       23.3 mW            \-
+Static IR drop, VDD                 1.64% (11.5 mV)    3%
+Static IR drop, VSS                 0.69% (4.8 mV)     3%
+=================================== ================== ===========
+
+The macros' 23.3 mW is 10.9 mW from their typical Liberty views and 12.4 mW
+from the active figures above. The 3% limit applies to this block alone. A
+chip that adds its own drop above the block must share the 3% between the
+levels.
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final database, and builds that database first when it is missing.
+``make signoff`` writes them as well. None of them is kept in the
+repository.
+
+=============== ====================== ==============================================
+View            File                   Contents
+=============== ====================== ==============================================
+GDS             ``ofmt.gds``           routed layout with the kit's cells merged
+LEF             ``ofmt.lef``           abstract with the pins, the M9 supply pins
+                                       and obstructions on M1 to M9
+Netlist         ``ofmt.v``             final Verilog netlist with the scan chains
+SPEF            ``ofmt_SS.spef``,      parasitics of the final layout
+                ``ofmt_FF.spef``
+SDC             ``ofmt_func.sdc``,     constraints of the modes func and shift,
+                ``ofmt_shift.sdc``     written from the final layout
+Liberty         ``ofmt_SS.lib``,       timing models at SS (0.63 V, 100 C) and
+                ``ofmt_FF.lib``        FF (0.77 V, 0 C)
+=============== ====================== ==============================================
+
+Each Liberty model is written in a session that reads only its own corner's
+libraries, because with both corners loaded every model gets the slow
+corner's clock-to-output delays. ASAP7 has one set of extraction rules, so
+the two SPEF files are the same. The GDS places the nine macros as
+references to cells that it does not define, because the kit's SRAM macros
+are abstracts with no layout. The DRC and LVS of run F10 took them as their
+LEF pins. The abstract obstructs every layer from M1 to M9 over the die.
+
+9. Estimates from the SRAM models
+=================================
+
+Both SRAM macros, fakeram7_256x32 and fakeram_256x128, have only typical
+timing views. The constraints therefore derate their cell delays by 10%,
+early and late, at every corner, in place of the 5% used for the other
+cells. The sign-off command marks every path that touches either macro as
+an estimate. The following figures rest on these models and are estimates.
+
+* The setup and hold slack of every path that starts or ends at a macro pin,
+  at every corner and in both modes. These are the row buffer writes and
+  reads and the context RAM accesses.
+* The macros' 23.3 mW of the 29.2 mW workload power (section 7).
+* The static IR drop of 1.64% on VDD and 0.69% on VSS, which that power
+  feeds.
+
+The worst setup path (+114.5 ps at SS) and the worst hold paths of run F10
+(section 6) touch no macro.
+
+10. Open items
+==============
+
+The following points concern integration and are open.
+
+* The views with the arcs of section 5 were built by ``make handoff`` from
+  run F10's final database after that run, with an unchanged layout. No
+  release run has been made with them yet.
+* The hand-off views have not been read at a top, and no flat timing of the
+  block within a top has been run. The hold margin of section 6 rests on the
+  sensitivities measured on the block alone, on the layout of run F07.
+* In capture mode (``test_mode`` = 1, ``scan_en`` = 0) the crossings see no
+  mid edge, so the clk and clk_h domains stay flushed and only the control
+  port works (the block specification, section 7.5). A functional test at
+  ``scan_clk`` cannot exercise the datapath.
+* The GDS carries no layout of the macros (section 8).

@@ -70,9 +70,17 @@ clean clone.
   input pins up to 14 ps more delay than extraction. The shift stage keeps
   35 ps on those paths to make up for it, with 165 delay cells; the
   estimate itself is unchanged (`runs/f08_hold_margin.rst`).
-- The hand-off Liberty views have arcs only for ports timed against clk.
-  OpenSTA's `write_timing_model` writes none for ports on the generated
-  clocks clk_h and clk_q.
+- Release 1.0 is not made. The hand-off arcs for the clk_h, clk_q and scan
+  ports, the model comparison, and the TT clock and shift path-group reports
+  were added after run F10 and checked on its database (records H01, T01).
+  No `make signoff` from a clean clone and no `signoff run --release` have
+  run with them yet.
+- Output arcs of the timing models are scalars at 10 fF, the latest delay in
+  the SS model and the earliest in the FF model. The reset pins keep the
+  arcs of `write_timing_model`, which the model comparison does not judge.
+- The clk_q tree's worst clock-path slew is 136.5 ps at SS and 147.8 ps at
+  FF at the input of one leaf buffer (`clkbuf_leaf_2_clk_q/A`). No limit
+  applies there, and sign-off's clock slew at the registers passes.
 - The placed-database gate accepts the second clock that OpenSTA's clock
   network gives the clk_core registers in mode shift only behind the clk
   mux instance `u_clocks.u_clk_mux.u_cell`, by name. A renamed mux makes the
@@ -97,8 +105,11 @@ sign-off of the placed database, and the floorplan and scan targets.
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
-(scan shift, four-state reset, clock report and path groups in both modes,
-SLVT share). It takes about 75 minutes on 8 threads and is not part of CI.
+(scan shift, four-state reset, clock report at SS, TT and FF and path
+groups in both modes, SLVT share, and the comparison of each hand-off
+timing model with the routed block). It takes about 80 minutes on 8 threads
+and is not part of CI. `make handoff` builds the views alone from the final
+database, into `build/handoff/`.
 
 ## Tools
 
