@@ -378,9 +378,9 @@ The worst setup path (+114.5 ps at SS) and the worst hold paths of run F10
 
 The following points concern integration and are open.
 
-* The views with the arcs of section 5 were built by ``make handoff`` from
-  run F10's final database after that run, with an unchanged layout. No
-  release run has been made with them yet.
+* The views with the arcs of section 5 come from release 1.0 (run F11), whose
+  final database equals run F10's. They have been compared with the routed
+  block only, by the model check of section 5.
 * The hand-off views have not been read at a top, and no flat timing of the
   block within a top has been run. The hold margin of section 6 rests on the
   sensitivities measured on the block alone, on the layout of run F07.

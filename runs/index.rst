@@ -33,6 +33,7 @@ F07     4947166  GDS, make signoff  +112     0      +0.3   0          0     5,88
 F08     1074560  GDS, from the tree +119     0      +6.5   0          \-    6,084      50,241
 F09     1074560  GDS, from the tree +118     0      +8.4   0          \-    6,096      50,407
 F10     6ab7ba7  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
+F11     7514369  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -92,6 +93,11 @@ S19     6ab7ba7  full run with --record,    PASS, 28 checks, runs/signoff.csv wr
                  F10                        (record F08)
 S20     6ab7ba7  full run, F10              PASS, 29 checks, record within 2% of
                                             the new runs/signoff.csv (record F08)
+S21     7514369  full run from make         PASS, 29 checks, record within 2%
+                 signoff in a clean clone   
+                 (F11)                      (record F11)
+S22     7514369  full run with --release,   PASS, 29 checks, nothing pending; release
+                 F11                        1.0 (record F11)
 ======= ======== ========================== ==========================================
 
 3. Own checks

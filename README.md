@@ -11,30 +11,32 @@ eight-macro double-buffered row buffer).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F10 (commit 6ab7ba7): the row
+The picture shows the routed design of run F10 (commit 6ab7ba7), whose
+final database equals that of the release run F11 bit for bit: the row
 buffer row flush with the north edge in facing pairs, the context RAM at the
 west edge, the logic in the south band, and the signal wiring on M3 to M7.
 It was made with `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by
 `flow/image.tcl` from the final database.
 
-**Sign-off.** `make signoff` ran end to end in a clean clone of commit
-6ab7ba7, from an empty build folder (run F10, 73 min on 8 threads). Every
-check of the sign-off command passed in modes func and shift at SS, TT and
-FF, the 10 ps hold margin included, except the record: the hold cells had
-grown the cell area by 3.8% over `runs/signoff.csv`, which run F06 had
-written. `signoff run --record` on F10's build then gave SIGNOFF PASS and
-wrote `runs/signoff.csv` again (run S19), and a plain run after it compared
-the figures with that record (run S20, see `runs/index.rst`). Every script
-of the project passed. The RTL is frozen at commit 14080cb
-(`runs/index.rst`, section 4).
+**Release 1.0 is commit 7514369.** `make signoff` ran end to end in a clean
+clone of that commit, from an empty build folder (run F11, on 8 threads).
+The sign-off command's verdict was SIGNOFF PASS with 29 checks in modes
+func and shift at SS, TT and FF, the 10 ps hold margin and the record
+included, and every script of the project passed, the comparison of the
+hand-off timing models with the routed block among them. `signoff run
+signoff/ofmt.toml --release` on the same build, with nothing pending, gave
+SIGNOFF PASS too (run S22). CI passed in a clean clone of the release
+commit with an empty HOME. Later commits add records only. The RTL is
+frozen at commit 14080cb (`runs/index.rst`, section 4).
 
 ## Targets and results
 
 The targets of the specification and the measured figures are listed below.
 Each figure names its run (records in `runs/`). F10 is the `make signoff`
-of commit 6ab7ba7 in a clean clone, S15 the sign-off function run with the
-capture-mode bench phase, and the CI run is that of commit 6ab7ba7 in a
-clean clone.
+of commit 6ab7ba7 in a clean clone, whose final database, netlist and
+parasitics the release run F11 rebuilt unchanged, so every F10 figure is
+also F11's. S15 is the sign-off function run with the capture-mode bench
+phase, and the CI run is that of commit 6ab7ba7 in a clean clone.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -70,11 +72,6 @@ clean clone.
   input pins up to 14 ps more delay than extraction. The shift stage keeps
   35 ps on those paths to make up for it, with 165 delay cells; the
   estimate itself is unchanged (`runs/f08_hold_margin.rst`).
-- Release 1.0 is not made. The hand-off arcs for the clk_h, clk_q and scan
-  ports, the model comparison, and the TT clock and shift path-group reports
-  were added after run F10 and checked on its database (records H01, T01).
-  No `make signoff` from a clean clone and no `signoff run --release` have
-  run with them yet.
 - Output arcs of the timing models are scalars at 10 fF, the latest delay in
   the SS model and the earliest in the FF model. The reset pins keep the
   arcs of `write_timing_model`, which the model comparison does not judge.
