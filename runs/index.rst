@@ -93,9 +93,9 @@ S19     6ab7ba7  full run with --record,    PASS, 28 checks, runs/signoff.csv wr
                  F10                        (record F08)
 S20     6ab7ba7  full run, F10              PASS, 29 checks, record within 2% of
                                             the new runs/signoff.csv (record F08)
-S21     7514369  full run from make         PASS, 29 checks, record within 2%
-                 signoff in a clean clone   
-                 (F11)                      (record F11)
+S21     7514369  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv (record F11)
+                 (F11)
 S22     7514369  full run with --release,   PASS, 29 checks, nothing pending; release
                  F11                        1.0 (record F11)
 ======= ======== ========================== ==========================================
