@@ -3,9 +3,9 @@
    f08_hold_margin.rst : hold margin for chip integration
    ===========================================================================
 
-=========================================
+===========================================
 F08 to F10 Hold margin for chip integration
-=========================================
+===========================================
 
 1. Starting point
 =================

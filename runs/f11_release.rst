@@ -3,9 +3,9 @@
    f11_release.rst : release 1.0, make signoff and the release bars
    ===========================================================================
 
-==========================================
+===========================================
 F11 Release 1.0: make signoff and --release
-==========================================
+===========================================
 
 ``make signoff`` ran in a fresh clone of commit 7514369, the release commit,
 from an empty build folder, on 8 threads, and took 84.5 min. It
