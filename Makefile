@@ -8,11 +8,20 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
 ENGINES      ?=
-FLOW_VARIANT ?= $(if $(ENGINES),engines$(ENGINES),base)
+
+# Speed grade, by clk frequency in MHz (constraints/grade.sdc): 800 is
+# release 1.0's, and GRADE=900 builds and signs off the 900 MHz grade. Each
+# grade has its own flow variant, build folders, functional constraints and
+# sign-off configuration, so the two never share a database.
+GRADE        ?= 800
+GRADE_SUFFIX := $(if $(filter 800,$(GRADE)),,_$(GRADE))
+FLOW_VARIANT ?= $(if $(ENGINES),engines$(ENGINES),$(if $(GRADE_SUFFIX),g$(GRADE),base))
+FUNC_SDC     := constraints/func$(GRADE_SUFFIX).sdc
+SIGNOFF_NAME := ofmt$(GRADE_SUFFIX)
 
 export TMPDIR := /tmp
 
-WORK_HOME    := $(CURDIR)/build/flow
+WORK_HOME    := $(CURDIR)/build/flow$(GRADE_SUFFIX)
 RESULTS      := $(WORK_HOME)/results/asap7/ofmt/$(FLOW_VARIANT)
 REPORTS      := $(WORK_HOME)/reports/asap7/ofmt/$(FLOW_VARIANT)
 LOGS         := $(WORK_HOME)/logs/asap7/ofmt/$(FLOW_VARIANT)
@@ -25,11 +34,11 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-                WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+                WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) GRADE=$(GRADE) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL          := $(or $(VERILOG_FILES),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
-SDC          := $(or $(SDC_FILE),constraints/func.sdc)
+SDC          := $(or $(SDC_FILE),$(FUNC_SDC) constraints/func.sdc constraints/grade.sdc)
 PLACED       := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: synth floorplan global-place place cts route final gds handoff signoff signoff-checks ci-flow check-placed \
@@ -51,7 +60,7 @@ config_section = awk '/^\# -+$$/ { rule = 1; next } \
 define write_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); $(call config_section,Design); $(call config_section,$(2)); \
-	   echo "$(NUM_CORES) $(ENGINES) $(DONT_USE) $(FLOW_HOME) $(SDC_FILE) $(VERILOG_FILES)"; \
+	   echo "$(NUM_CORES) $(ENGINES) $(GRADE) $(DONT_USE) $(FLOW_HOME) $(SDC_FILE) $(VERILOG_FILES)"; \
 	} | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
@@ -155,7 +164,7 @@ gds:          $(RESULTS)/6_final.gds
 # Views for chip integration, all from the final database. ASAP7 has one
 # extraction rule set, so the SPEF of both corners is the same file. Each
 # timing model is written in a session of its own corner.
-HANDOFF       := $(CURDIR)/build/handoff
+HANDOFF       := $(CURDIR)/build/handoff$(GRADE_SUFFIX)
 FINAL         := $(RESULTS)/6_final
 SLOW_LIBS      = $(call ORFS_VAR,SLOW_LIB_FILES)
 FAST_LIBS      = $(call ORFS_VAR,FAST_LIB_FILES)
@@ -168,7 +177,7 @@ handoff: $(FINAL).gds $(FINAL).odb
 	cp $(FINAL).spef $(HANDOFF)/ofmt_SS.spef
 	cp $(FINAL).spef $(HANDOFF)/ofmt_FF.spef
 	for sdc in $(MODE_SDCS); do \
-	  mode=$$(basename $$sdc .sdc); \
+	  mode=$$(basename $$sdc .sdc | sed "s/_[0-9]*$$//"); \
 	  model=MODEL=none; [ $$mode = func ] && model=MODEL_SDC=$(HANDOFF_LOGS)/model.sdc; \
 	  env $$model ODB=$(FINAL).odb LIBS="$(SLOW_LIBS)" SPEF=$(FINAL).spef MODE_SDC=$$sdc OUT=$(HANDOFF) \
 	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
@@ -184,7 +193,7 @@ handoff: $(FINAL).gds $(FINAL).odb
 	for corner in SS FF; do \
 	  libs="$(SLOW_LIBS)"; delay=max; [ $$corner = FF ] && { libs="$(FAST_LIBS)"; delay=min; }; \
 	  arcs=$(HANDOFF_LOGS)/$$corner.arcs; rm -f $$arcs; \
-	  env ODB=$(FINAL).odb LIBS="$$libs" SPEF=$(FINAL).spef MODE_SDC=constraints/func.sdc \
+	  env ODB=$(FINAL).odb LIBS="$$libs" SPEF=$(FINAL).spef MODE_SDC=$(FUNC_SDC) \
 	    CLOCKS="clk clk_h clk_q" MODEL_DELAY=$$delay OUT=$$arcs \
 	    $(OPENROAD) flow/handoff_arcs.tcl > $(HANDOFF_LOGS)/arcs_func_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/arcs_func_$$corner.log; exit 1; }; \
@@ -204,10 +213,11 @@ MODEL_CHECK := $(WORK_HOME)/model_check
 model-check-SS model-check-FF: model-check-%:
 	@mkdir -p $(MODEL_CHECK)
 	@for mode in func shift; do \
-	  env SIDE=layout MODE=$$mode CORNER=$* ODB=$(FINAL).odb SPEF=$(FINAL).spef LIBS="$(call CORNER_LIBS,$*)" \
+	  sdc=constraints/shift.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC); \
+	  env SIDE=layout MODE=$$mode MODE_SDC=$$sdc CORNER=$* ODB=$(FINAL).odb SPEF=$(FINAL).spef LIBS="$(call CORNER_LIBS,$*)" \
 	    OUT=$(MODEL_CHECK)/layout_$${mode}_$*.tsv $(OPENROAD) scripts/model_check.tcl \
 	    > $(MODEL_CHECK)/layout_$${mode}_$*.log 2>&1 || { tail -5 $(MODEL_CHECK)/layout_$${mode}_$*.log; exit 1; }; \
-	  env SIDE=model MODE=$$mode CORNER=$* MODEL=$(HANDOFF)/ofmt_$*.lib NETLIST=$(HANDOFF)/ofmt.v \
+	  env SIDE=model MODE=$$mode GRADE=$(GRADE) CORNER=$* MODEL=$(HANDOFF)/ofmt_$*.lib NETLIST=$(HANDOFF)/ofmt.v \
 	    OUT=$(MODEL_CHECK)/model_$${mode}_$*.tsv sta -no_splash -exit scripts/model_check.tcl \
 	    > $(MODEL_CHECK)/model_$${mode}_$*.log 2>&1 || { tail -5 $(MODEL_CHECK)/model_$${mode}_$*.log; exit 1; }; \
 	done
@@ -251,11 +261,11 @@ signoff-checks:
 	    grep -E '^(FAIL|SIGNOFF|Error)|: FAIL' $(SIGNOFF_LOGS)/$$name.log | tail -5 | sed 's/^/  /'; \
 	  fi; \
 	}; \
-	check signoff signoff run signoff/ofmt.toml -D variant=$(FLOW_VARIANT) --out build/signoff/ofmt; \
+	check signoff signoff run signoff/$(SIGNOFF_NAME).toml -D variant=$(FLOW_VARIANT) --out build/signoff/$(SIGNOFF_NAME); \
 	check scan_shift scripts/scan_shift.sh $(FINAL).v $(SIGNOFF_LOGS)/scan_shift; \
 	check fourstate scripts/sim_fourstate.sh $(SIGNOFF_LOGS)/fourstate; \
 	for sdc in $(MODE_SDCS); do \
-	  mode=$$(basename $$sdc .sdc); \
+	  mode=$$(basename $$sdc .sdc | sed "s/_[0-9]*$$//"); \
 	  check clock_report_$${mode}_SS env ODB=$(FINAL).odb SDC=$$sdc CORNER=SS LIBS="$(call CORNER_LIBS,SS)" \
 	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
 	  check clock_report_$${mode}_FF env ODB=$(FINAL).odb SDC=$$sdc CORNER=FF LIBS="$(call CORNER_LIBS,FF)" \
@@ -263,9 +273,9 @@ signoff-checks:
 	  check clock_report_$${mode}_TT env ODB=$(FINAL).odb SDC=$$sdc CORNER=TT LIBS="$(TYPICAL_LIBS)" \
 	    SPEF=$(FINAL).spef $(OPENROAD) scripts/clock_report.tcl; \
 	done; \
-	check path_groups_SS env ODB=$(FINAL).odb CORNER=SS LIBS="$(call CORNER_LIBS,SS)" SPEF=$(FINAL).spef \
+	check path_groups_SS env ODB=$(FINAL).odb SDC=$(FUNC_SDC) CORNER=SS LIBS="$(call CORNER_LIBS,SS)" SPEF=$(FINAL).spef \
 	  $(OPENROAD) scripts/path_groups.tcl; \
-	check path_groups_FF env ODB=$(FINAL).odb CORNER=FF LIBS="$(call CORNER_LIBS,FF)" SPEF=$(FINAL).spef \
+	check path_groups_FF env ODB=$(FINAL).odb SDC=$(FUNC_SDC) CORNER=FF LIBS="$(call CORNER_LIBS,FF)" SPEF=$(FINAL).spef \
 	  $(OPENROAD) scripts/path_groups.tcl; \
 	check path_groups_shift_SS env ODB=$(FINAL).odb SDC=constraints/shift.sdc CORNER=SS LIBS="$(call CORNER_LIBS,SS)" \
 	  SPEF=$(FINAL).spef $(OPENROAD) scripts/path_groups.tcl; \
@@ -299,7 +309,7 @@ ci-flow:
 
 ODB           ?= $(PLACED)
 FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
-MODE_SDCS     ?= constraints/func.sdc constraints/shift.sdc
+MODE_SDCS     ?= $(FUNC_SDC) constraints/shift.sdc
 ORFS_VAR       = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 CHECK_ENV      = ODB=$(ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) LIBS="$(call ORFS_VAR,SLOW_LIB_FILES)" \
                  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORTS_DIR=$(REPORTS)
@@ -317,7 +327,7 @@ check-placed: $(CHECK_INPUTS)
 
 check-floorplan: $(CHECK_INPUTS)
 	@mkdir -p $(REPORTS)
-	@$(CHECK_ENV) SDC=constraints/func.sdc $(OPENROAD) scripts/check_floorplan.tcl \
+	@$(CHECK_ENV) SDC=$(FUNC_SDC) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(REPORTS)/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^(FAIL|check_floorplan|Error|\[ERROR)' $(REPORTS)/check_floorplan.log || true; \
 	exit $${status:-0}
@@ -328,7 +338,7 @@ FIGURES := $(WORK_HOME)/figures
 
 figures:
 	@mkdir -p $(REPORTS) $(FIGURES) && mkdir -p -m 700 $(WORK_HOME)/runtime
-	$(CHECK_ENV) SDC=constraints/func.sdc $(OPENROAD) flow/figures.tcl > $(REPORTS)/figures.log 2>&1 \
+	$(CHECK_ENV) SDC=$(FUNC_SDC) $(OPENROAD) flow/figures.tcl > $(REPORTS)/figures.log 2>&1 \
 	  || { tail -20 $(REPORTS)/figures.log; exit 1; }
 	@grep '^figures' $(REPORTS)/figures.log
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(WORK_HOME)/runtime ODB=$(ODB) \

@@ -16,7 +16,8 @@ proc ofmt_clock_pin {pattern} {
 # Main clock
 # ============================================================================
 
-create_clock -name clk -period 1250 [get_ports clk]
+# The period is the speed grade's (grade.sdc).
+create_clock -name clk -period [ofmt_period clk] [get_ports clk]
 
 # ============================================================================
 # Divided clocks
@@ -38,7 +39,8 @@ create_generated_clock -name clk_q -source [get_ports clk] -divide_by 4 \
 # Uncertainty
 # ============================================================================
 
-set_clock_uncertainty -setup 38  [get_clocks clk]
-set_clock_uncertainty -setup 75  [get_clocks clk_h]
-set_clock_uncertainty -setup 150 [get_clocks clk_q]
+# 3% of each period for setup (grade.sdc), 8 ps for hold in every grade
+foreach clock {clk clk_h clk_q} {
+  set_clock_uncertainty -setup [ofmt_setup_uncertainty $clock] [get_clocks $clock]
+}
 set_clock_uncertainty -hold  8   [get_clocks {clk clk_h clk_q}]

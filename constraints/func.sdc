@@ -12,6 +12,7 @@ if {![file exists $constraint_dir/clocks_func.sdc]} {
   error "constraint files not found beside [info script]"
 }
 
+source $constraint_dir/grade.sdc
 source $constraint_dir/clocks_func.sdc
 
 # ============================================================================

@@ -9,6 +9,11 @@
 # Design
 # ----------------------------------------------------------------------------
 
+# Speed grade, by clk frequency in MHz: 800 (release 1.0) or 900. The root
+# Makefile passes it, and gives each grade its own build folder.
+GRADE                  ?= 800
+GRADE_SUFFIX            = $(if $(filter 800,$(GRADE)),,_$(GRADE))
+
 export DESIGN_NAME      = ofmt
 export DESIGN_NICKNAME  = ofmt
 export PLATFORM         = asap7
@@ -18,7 +23,7 @@ export FLOW_DIR         = $(PROJECT_DIR)/flow
 
 DESIGN_FIELD            = $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json')).get('$(1)', [])))")
 export VERILOG_FILES   := $(addprefix $(PROJECT_DIR)/,$(call DESIGN_FIELD,files))
-export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE         = $(PROJECT_DIR)/constraints/func$(GRADE_SUFFIX).sdc
 export MACRO_NAMES     := $(call DESIGN_FIELD,macros)
 
 export ADDITIONAL_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -42,7 +47,11 @@ export CORNER                 = WC
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+# The grade's clk period from the table in constraints/grade.sdc
+GRADE_PERIOD_PS              := $(shell awk '/^set ofmt_grades/ { on = 1; next } on && /^}/ { on = 0 } \
+                                  on && $$1 == "$(GRADE)" { print $$2 }' $(PROJECT_DIR)/constraints/grade.sdc)
+$(if $(GRADE_PERIOD_PS),,$(error speed grade $(GRADE) is not in constraints/grade.sdc))
+export ABC_CLOCK_PERIOD_IN_PS = $(GRADE_PERIOD_PS)
 export SYNTH_REPEATABLE_BUILD = 1
 export VERILOG_TOP_PARAMS     = $(if $(ENGINES),ENGINES $(ENGINES))
 
@@ -101,7 +110,7 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 # then, so the path goes under a name of its own.
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
-export CTS_SDC                 = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_SDC                 = $(PROJECT_DIR)/constraints/func$(GRADE_SUFFIX).sdc
 export SKIP_CTS_REPAIR_TIMING  = 1
 
 # Strong LVT buffers throughout. Trunk rules are assigned after repair.

@@ -183,14 +183,21 @@ if { $::env(SIDE) eq "layout" } {
 # flow's shift stage does.
 require MODE
 set mode $::env(MODE)
+# The layout side reads the grade's constraints of the mode (MODE_SDC), the
+# model side the grade's clk period (GRADE, constraints/grade.sdc).
+set constraint_dir [file join [file dirname [info script]] .. constraints]
 if { $::env(SIDE) eq "layout" } {
-  read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+  require MODE_SDC
+  read_sdc $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
   if { $mode eq "shift" } {
     unset_case_analysis [get_ports scan_en]
   }
 } else {
-  create_clock -name clk -period 1250 [get_ports clk]
+  require GRADE
+  source [file join $constraint_dir grade.sdc]
+  set ::ofmt_grade $::env(GRADE)
+  create_clock -name clk -period [ofmt_period clk] [get_ports clk]
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 }
 foreach clock [all_clocks] {
