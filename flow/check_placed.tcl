@@ -5,6 +5,20 @@
 # Run by make check-placed, once for each mode's SDC, with ODB, SDC and LIBS
 # in the environment. Any finding fails the run.
 
+# Paths from the repository root
+# A path is matched in its normalized form and then as given, because file
+# normalize resolves the build/ link into the cache folder.
+set repository_root [file dirname [file dirname [file normalize [info script]]]]
+proc repository_path { path } {
+  global repository_root
+  foreach absolute [list [file normalize $path] [file join [pwd] $path]] {
+    if { [string first $repository_root/ $absolute] == 0 } {
+      return [string range $absolute [string length $repository_root/] end]
+    }
+  }
+  return $path
+}
+
 set failures 0
 proc fail { message } {
   global failures
@@ -20,7 +34,7 @@ foreach name {ODB SDC LIBS} {
 }
 foreach file [concat $::env(ODB) $::env(SDC) $::env(LIBS)] {
   if { ![file readable $file] } {
-    puts "FAIL: $file cannot be read"
+    puts "FAIL: [repository_path $file] cannot be read"
     exit 1
   }
 }
@@ -42,11 +56,11 @@ utl::redirectStringBegin
 set status [catch { read_sdc $::env(SDC) } message]
 set text [utl::redirectStringEnd]
 if { $status } {
-  fail "reading $::env(SDC): $message"
+  fail "reading [repository_path $::env(SDC)]: $message"
 }
 foreach line [split $text "\n"] {
   if { [regexp {(WARNING|ERROR) (STA-[0-9]+)} $line] } {
-    fail "$::env(SDC): $line"
+    fail "[repository_path $::env(SDC)]: $line"
   }
 }
 
@@ -75,10 +89,10 @@ proc setup_findings { flag } {
 
 proc fail_list { message names } {
   foreach name [lrange $names 0 19] {
-    fail "$message with $::env(SDC): $name"
+    fail "$message with [repository_path $::env(SDC)]: $name"
   }
   if { [llength $names] > 20 } {
-    fail "$message with $::env(SDC): [expr { [llength $names] - 20 }] more"
+    fail "$message with [repository_path $::env(SDC)]: [expr { [llength $names] - 20 }] more"
   }
 }
 
@@ -233,7 +247,7 @@ foreach {flag direction} {-no_input_delay from -no_output_delay to} {
       lappend left $name
     }
   }
-  puts "note: check_setup $flag with $::env(SDC): $bounded ports bounded by set_max_delay\
+  puts "note: check_setup $flag with [repository_path $::env(SDC)]: $bounded ports bounded by set_max_delay\
 alone or reaching no endpoint"
   if { [llength $left] } {
     fail_list "port without a delay or a bound ($flag)" $left
@@ -243,7 +257,7 @@ alone or reaching no endpoint"
 foreach flag {-generated_clocks -loops} {
   set lines [setup_findings $flag]
   if { [llength $lines] } {
-    fail "check_setup $flag with $::env(SDC):"
+    fail "check_setup $flag with [repository_path $::env(SDC)]:"
     foreach line [lrange $lines 0 20] {
       puts "  $line"
     }
@@ -284,7 +298,7 @@ foreach name [setup_findings -unconstrained_endpoints] {
     lappend left $name
   }
 }
-puts "note: check_setup -unconstrained_endpoints with $::env(SDC): $bounded bounded by set_max_delay\
+puts "note: check_setup -unconstrained_endpoints with [repository_path $::env(SDC)]: $bounded bounded by set_max_delay\
 from a port alone, $scan_enables SE pins fed from scan_en alone"
 if { [llength $left] } {
   fail_list "unconstrained endpoint" $left
@@ -356,7 +370,7 @@ foreach name [setup_findings -multiple_clock] {
     lappend left "$name ([join $clocks {, }])"
   }
 }
-puts "note: check_setup -multiple_clock with $::env(SDC): $accepted clk_core registers with clk\
+puts "note: check_setup -multiple_clock with [repository_path $::env(SDC)]: $accepted clk_core registers with clk\
 held off at the clock mux"
 if { [llength $left] } {
   fail_list "register with an unexpected second clock" $left
@@ -457,7 +471,7 @@ foreach net [$block getNets] {
 }
 
 if { $failures } {
-  puts "check_placed: $failures findings in $::env(ODB) with $::env(SDC)"
+  puts "check_placed: $failures findings in [repository_path $::env(ODB)] with [repository_path $::env(SDC)]"
   exit 1
 }
-puts "check_placed: clean, $::env(ODB) with $::env(SDC)"
+puts "check_placed: clean, [repository_path $::env(ODB)] with [repository_path $::env(SDC)]"

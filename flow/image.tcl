@@ -7,6 +7,20 @@
 # blockages and pins. The routed style shows the signal wiring on M3 to M7
 # over the cells, without the supply nets.
 
+# Paths from the repository root
+# A path is matched in its normalized form and then as given, because file
+# normalize resolves the build/ link into the cache folder.
+set repository_root [file dirname [file dirname [file normalize [info script]]]]
+proc repository_path { path } {
+  global repository_root
+  foreach absolute [list [file normalize $path] [file join [pwd] $path]] {
+    if { [string first $repository_root/ $absolute] == 0 } {
+      return [string range $absolute [string length $repository_root/] end]
+    }
+  }
+  return $path
+}
+
 read_db $::env(ODB)
 file mkdir [file dirname $::env(IMAGE)]
 
@@ -40,7 +54,7 @@ if { $style == "routed" } {
 }
 
 if { ![file exists $::env(IMAGE)] } {
-  puts "FAIL: no picture written to $::env(IMAGE)"
+  puts "FAIL: no picture written to [repository_path $::env(IMAGE)]"
   exit 1
 }
-puts "image: $::env(IMAGE)"
+puts "image: [repository_path $::env(IMAGE)]"

@@ -6,6 +6,20 @@
 # environment. The plan's numbers come from flow/config.mk. Any finding fails
 # the run.
 
+# Paths from the repository root
+# A path is matched in its normalized form and then as given, because file
+# normalize resolves the build/ link into the cache folder.
+set repository_root [file dirname [file dirname [file normalize [info script]]]]
+proc repository_path { path } {
+  global repository_root
+  foreach absolute [list [file normalize $path] [file join [pwd] $path]] {
+    if { [string first $repository_root/ $absolute] == 0 } {
+      return [string range $absolute [string length $repository_root/] end]
+    }
+  }
+  return $path
+}
+
 set failures 0
 proc fail { message } {
   global failures
@@ -26,7 +40,7 @@ foreach name {ODB FLOORPLAN_ODB SDC LIBS} {
 set config [file join [file dirname [info script]] .. flow config.mk]
 foreach file [concat $::env(ODB) $::env(FLOORPLAN_ODB) $::env(SDC) $::env(LIBS) $config] {
   if { ![file readable $file] } {
-    puts "FAIL: $file cannot be read"
+    puts "FAIL: [repository_path $file] cannot be read"
     exit 1
   }
 }
@@ -505,7 +519,7 @@ if { $unchained } {
 }
 
 if { $failures } {
-  puts "check_floorplan: $failures findings in $::env(ODB)"
+  puts "check_floorplan: $failures findings in [repository_path $::env(ODB)]"
   exit 1
 }
-puts "check_floorplan: clean, $::env(ODB)"
+puts "check_floorplan: clean, [repository_path $::env(ODB)]"

@@ -9,6 +9,20 @@
 # because report_clock_latency and report_clock_skew count a divided clock's
 # source latency twice.
 
+# Paths from the repository root
+# A path is matched in its normalized form and then as given, because file
+# normalize resolves the build/ link into the cache folder.
+set repository_root [file dirname [file dirname [file normalize [info script]]]]
+proc repository_path { path } {
+  global repository_root
+  foreach absolute [list [file normalize $path] [file join [pwd] $path]] {
+    if { [string first $repository_root/ $absolute] == 0 } {
+      return [string range $absolute [string length $repository_root/] end]
+    }
+  }
+  return $path
+}
+
 # Findings are listed after the tables
 set findings {}
 proc fail { message } {
@@ -27,7 +41,7 @@ set corner $::env(CORNER)
 set spef [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "" }]
 foreach file [concat $::env(ODB) $::env(SDC) $::env(LIBS) $spef] {
   if { ![file readable $file] } {
-    puts "FAIL: $file cannot be read"
+    puts "FAIL: [repository_path $file] cannot be read"
     puts "clock_report: FAIL, missing input"
     exit 1
   }
@@ -232,11 +246,11 @@ if { $shift } {
   unset_case_analysis [get_ports scan_en]
 }
 
-puts [format "clock_report: mode %s, corner %s, %s" $mode $corner $::env(ODB)]
+puts [format "clock_report: mode %s, corner %s, %s" $mode $corner [repository_path $::env(ODB)]]
 puts [format "clock_report: parasitics %s, clock tree %s" \
-  [expr { $spef ne "" ? $spef : "estimated from placement" }] [expr { $tree_built ? "built" : "not built" }]]
+  [expr { $spef ne "" ? [repository_path $spef] : "estimated from placement" }] [expr { $tree_built ? "built" : "not built" }]]
 if { !$tree_built } {
-  fail "no clock tree in $::env(ODB): the clock muxes drive registers directly"
+  fail "no clock tree in [repository_path $::env(ODB)]: the clock muxes drive registers directly"
 }
 
 # ============================================================================

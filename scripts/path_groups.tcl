@@ -7,6 +7,20 @@
 # extracted, and SDC for constraints other than mode func's. Slack is only
 # reported here, because sign-off judges it.
 
+# Paths from the repository root
+# A path is matched in its normalized form and then as given, because file
+# normalize resolves the build/ link into the cache folder.
+set repository_root [file dirname [file dirname [file normalize [info script]]]]
+proc repository_path { path } {
+  global repository_root
+  foreach absolute [list [file normalize $path] [file join [pwd] $path]] {
+    if { [string first $repository_root/ $absolute] == 0 } {
+      return [string range $absolute [string length $repository_root/] end]
+    }
+  }
+  return $path
+}
+
 # Findings are listed after the tables
 set findings {}
 proc fail { message } {
@@ -27,7 +41,7 @@ set corner $::env(CORNER)
 set spef [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "" }]
 foreach file [concat $::env(ODB) $sdc $::env(LIBS) $spef] {
   if { ![file readable $file] } {
-    puts "FAIL: $file cannot be read"
+    puts "FAIL: [repository_path $file] cannot be read"
     puts "path_groups: FAIL, missing input"
     exit 1
   }
@@ -168,9 +182,9 @@ if { $shift && [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] eq "1
   unset_case_analysis $scan_enable
 }
 
-puts [format "path_groups: mode %s, corner %s, %s" $mode $corner $::env(ODB)]
+puts [format "path_groups: mode %s, corner %s, %s" $mode $corner [repository_path $::env(ODB)]]
 puts [format "path_groups: parasitics %s, clock tree %s" \
-  [expr { $spef ne "" ? $spef : "estimated from placement" }] \
+  [expr { $spef ne "" ? [repository_path $spef] : "estimated from placement" }] \
   [expr { $::clock_tree_built ? "built" : "not built, ideal clocks" }]]
 
 # Mode func needs paths both ways between every two of its clocks. In mode
@@ -183,7 +197,7 @@ if { $shift } {
 }
 foreach clock $expected {
   if { [llength [get_clocks -quiet $clock]] == 0 } {
-    puts "FAIL: clock $clock is not defined by $sdc"
+    puts "FAIL: clock $clock is not defined by [repository_path $sdc]"
     puts "path_groups: FAIL, clocks missing"
     exit 1
   }

@@ -6,6 +6,20 @@
 # only and are left out of the count, as are macros. Every other placed
 # standard cell counts, clock tree and repair buffers and tie cells included.
 
+# Paths from the repository root
+# A path is matched in its normalized form and then as given, because file
+# normalize resolves the build/ link into the cache folder.
+set repository_root [file dirname [file dirname [file normalize [info script]]]]
+proc repository_path { path } {
+  global repository_root
+  foreach absolute [list [file normalize $path] [file join [pwd] $path]] {
+    if { [string first $repository_root/ $absolute] == 0 } {
+      return [string range $absolute [string length $repository_root/] end]
+    }
+  }
+  return $path
+}
+
 if { ![info exists ::env(ODB)] || ![file readable $::env(ODB)] } {
   puts "FAIL: ODB is not set or cannot be read"
   puts "slvt_share: FAIL, missing input"
@@ -55,12 +69,12 @@ foreach inst [$block getInsts] {
 
 set cells [expr { [dict get $counts L] + [dict get $counts R] + [dict get $counts SL] + [llength $unknown] }]
 if { $cells == 0 } {
-  puts "FAIL: no placed standard cells in $::env(ODB)"
+  puts "FAIL: no placed standard cells in [repository_path $::env(ODB)]"
   puts "slvt_share: FAIL, nothing to count"
   exit 1
 }
 
-puts "slvt_share: $::env(ODB)"
+puts "slvt_share: [repository_path $::env(ODB)]"
 puts ""
 puts "Placed standard cells by threshold voltage"
 puts [format "%-8s %8s %8s" flavour cells share]
