@@ -18,6 +18,10 @@ figure, which the record of each run gives. Overflow is the global-route
 overflow, or the placement overflow before routing. A dash marks a figure
 that the stage does not give.
 
+Paths in the report excerpts are given from the repository root. The
+excerpts of runs F03 to F11 were cut again with the build folder shortened
+to that form, and their figures are unchanged.
+
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 Run     Commit   Stage reached      WNS      TNS    Hold   Overflow   DRC   Area um2   Cells
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
