@@ -236,15 +236,16 @@ model-check-SS model-check-FF: model-check-%:
 # stands. Every check runs even when one before it fails, and the last lines
 # give the verdicts.
 SIGNOFF_LOGS  := $(WORK_HOME)/signoff
+relative       = $(patsubst $(CURDIR)/%,%,$(1))
 CORNER_LIBS    = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 TYPICAL_LIBS   = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(call ORFS_VAR,ADDITIONAL_LIBS)
 
 signoff:
 	@rm -rf $(WORK_HOME) $(HANDOFF)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: rebuilding the flow in $(WORK_HOME)"
+	@echo "signoff: rebuilding the flow in $(call relative,$(WORK_HOME))"
 	@$(MAKE) --no-print-directory gds handoff > $(SIGNOFF_LOGS)/flow.log 2>&1 \
-	  && echo "signoff: PASS flow" || { echo "signoff: FAIL flow (log: $(SIGNOFF_LOGS)/flow.log)"; touch $(SIGNOFF_LOGS)/flow.failed; }
+	  && echo "signoff: PASS flow" || { echo "signoff: FAIL flow (log: $(call relative,$(SIGNOFF_LOGS))/flow.log)"; touch $(SIGNOFF_LOGS)/flow.failed; }
 	@status=0; $(MAKE) --no-print-directory signoff-checks || status=1; \
 	if [ -e $(SIGNOFF_LOGS)/flow.failed ]; then echo "signoff: FAIL, the flow did not reach GDS and hand-off"; exit 1; fi; \
 	exit $$status
@@ -257,7 +258,7 @@ signoff-checks:
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "signoff: PASS $$name: $$(grep -E '^[a-z_]+: (PASS|FAIL)|^SIGNOFF|^FOURSTATE' $(SIGNOFF_LOGS)/$$name.log | tail -1)"; \
 	  else \
-	    failed="$$failed $$name"; echo "signoff: FAIL $$name (log: $(SIGNOFF_LOGS)/$$name.log)"; \
+	    failed="$$failed $$name"; echo "signoff: FAIL $$name (log: $(call relative,$(SIGNOFF_LOGS))/$$name.log)"; \
 	    grep -E '^(FAIL|SIGNOFF|Error)|: FAIL' $(SIGNOFF_LOGS)/$$name.log | tail -5 | sed 's/^/  /'; \
 	  fi; \
 	}; \
@@ -305,7 +306,7 @@ ci-flow:
 	if [ -n "$$failed" ]; then \
 	  echo "ci-flow: FAIL ($$failed) after $$seconds s"; exit 1; \
 	fi; \
-	echo "ci-flow: PASS, $(PLACED) after $$seconds s"
+	echo "ci-flow: PASS, $(call relative,$(PLACED)) after $$seconds s"
 
 ODB           ?= $(PLACED)
 FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
