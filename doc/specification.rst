@@ -18,7 +18,8 @@ tile order, and hands raster lines of 16 samples per beat to the display
 engine.
 
 The block is one flat level named ``ofmt`` in ASAP7, with an 800 MHz main
-clock, about 48,000 placed cells and nine SRAM macros. Its units are listed in
+clock, about 48,000 placed cells and nine SRAM macros. A 900 MHz speed grade
+of the same design is given in section 14. Its units are listed in
 the following table, in data-flow order from west to east.
 
 =============== ============== ======== ==========================================
@@ -289,7 +290,8 @@ involves them is an estimate, derated by 10%.
 6.1 Clocks
 ----------
 
-The clocks are listed in the following table.
+The clocks of the 800 MHz grade are listed in the following table. Those of
+the 900 MHz grade are in section 14.
 
 ========= ============================ ======== ====================================
 Clock     Defined at                   Period   Sinks
@@ -624,3 +626,99 @@ VSS straps 20 um apart. Each 256x128 macro is taken as active at 1.5 mW and
 the 256x32 macro at 0.4 mW, on top of the cells' power in the sustained
 workload. The limit is 3% of the supply per rail for this block. A chip that
 adds its own drop above the block must share the 3% between the levels.
+
+14. 900 MHz speed grade
+=======================
+
+14.1 Clocks and limits
+----------------------
+
+The 900 MHz grade is the same design, RTL, macros, outline and floorplan as
+the 800 MHz grade, implemented at a faster clk. Its clocks are listed in the
+following table. Setup uncertainty is 3% of each period, rounded up to the
+picosecond, and hold uncertainty stays 8 ps.
+
+========= ======== ========= ========= ==============
+Clock     Period   Setup unc Hold unc  800 MHz period
+========= ======== ========= ========= ==============
+clk       1.111 ns 34 ps     8 ps      1.25 ns
+clk_h     2.222 ns 67 ps     8 ps      2.50 ns
+clk_q     4.444 ns 134 ps    8 ps      5.00 ns
+scan_clk  10.0 ns  300 ps    8 ps      10.0 ns
+========= ======== ========= ========= ==============
+
+The port budgets stay as the interface specification gives them in ns,
+because the fetch DMA, the fabric and the display engine keep their own
+clock-to-output and setup in this grade. The stream port then leaves
+1,155 ps of each clk_h cycle to the block, the control port 905 ps and the
+pixel port 1,560 ps of each clk_q cycle. Mode shift and its constraints are
+the same in both grades. Every other target holds unchanged: the clock tree
+plan of section 12 with its 10 ps hold margin, SLVT at most 32% of the
+cells, IR drop at most 3% per rail, throughput and row latency, and the
+outline and cell count of the 800 MHz grade.
+
+14.2 Timing estimate
+--------------------
+
+The slack of each path group at 1.111 ns was estimated from the routed
+layout of the 800 MHz grade (run F10) before any work on the grade. A path
+within one clock loses the change of its period, less the change of its
+setup uncertainty. A path between clk and a divided clock has one clk period
+from launch to capture, and one between clk_h and clk_q one clk_h period, so
+those lose 139 ps and 278 ps. The capture clock's uncertainty applies. The
+estimates are listed in the following table.
+
+======= ======= =============== ============ ==============
+Launch  Capture F10 setup (ps)  Change (ps)  Estimate (ps)
+======= ======= =============== ============ ==============
+clk     clk     114.5           -135         -20.5
+clk     clk_h   207.9           -131         76.9
+clk     clk_q   599.6           -123         476.6
+clk_h   clk     284.2           -135         149.2
+clk_h   clk_h   624.6           -270         354.6
+clk_h   clk_q   1,589.8         -262         1,327.8
+clk_q   clk     880.5           -135         745.5
+clk_q   clk_h   1,824.6         -270         1,554.6
+clk_q   clk_q   1,300.2         -540         760.2
+======= ======= =============== ============ ==============
+
+Only clk to clk falls short. Its worst paths all lie inside the decode
+engines, from the plane state registers (``insignificant``) through the
+significance and sign logic of one bit plane to the ``sign`` and magnitude
+registers, in 18 to 20 cell levels. At placement of the grade (run F12,
+ideal clocks), the worst slack by unit was as listed in the following table.
+No path between two units came within 140 ps.
+
+======================================= ==============
+Launch and capture unit                 Worst (ps)
+======================================= ==============
+``g_engine[3].u_engine``, within        68.1
+``g_engine[2].u_engine``, within        73.8
+``g_engine[1].u_engine``, within        74.3
+``g_engine[0].u_engine``, within        94.7
+``u_resets`` to ``g_engine[0]``         154.4
+``u_resets`` to ``u_assembly``          230.7
+``u_assembly`` to ``g_engine[0]``       280.5
+======================================= ==============
+
+14.3 Closure plan
+-----------------
+
+The engine paths close without a change of RTL, in this order of cost:
+
+1. Synthesis maps for the grade's clk period. With the same RTL it gave the
+   same netlist as the 800 MHz grade.
+2. Timing repair after the clock tree sizes the cells of the engine paths
+   and swaps them to SLVT where needed. The 800 MHz grade used 9.5% SLVT
+   against the cap of 32%, which leaves about 11,000 cells to swap.
+3. The engines keep their place in the south band beside the clk root, so
+   their leaf buffers stay on short branches of the clk tree, and their
+   insertion delay near the 330 ps of the 800 MHz grade.
+4. Useful skew is held in reserve. The clk skew of the 800 MHz grade was
+   about 50 ps against the 80 ps limit, so up to 20 ps could be lent to a
+   capture register without breaking the skew limit, and no crossing
+   register may be moved, since the alignment limit of section 12 binds
+   there.
+
+Detailed routing starts only from a global route without overflow whose
+setup slack at SS is at least -20 ps, as in the 800 MHz grade.

@@ -23,7 +23,8 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
-set mode [file rootname [file tail $::env(MODE_SDC)]]
+# func_900.sdc is mode func of the 900 MHz grade, whose views have their own folder
+set mode [regsub {_[0-9]+$} [file rootname [file tail $::env(MODE_SDC)]] {}]
 set sdc [file join $::env(OUT) ofmt_$mode.sdc]
 write_sdc -no_timestamp $sdc
 
