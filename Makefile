@@ -89,7 +89,7 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/extract.tcl flow/eco.tcl \
-	  flow/stage_report.tcl,Routing)
+	  flow/clock_eco.tcl flow/setup.tcl flow/stage_report.tcl,Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
@@ -127,18 +127,26 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	mv $(SHIFT_MODE_ODB) $@
 
 # Routing ends with a slew repair on the extracted layout (flow/extract.tcl,
-# then flow/eco.tcl), whose database then stands as 5_route.odb.
-ECO_ODB  := $(RESULTS)/5_4_eco.odb
-ECO_SPEF := $(RESULTS)/5_4_eco.spef
+# then flow/eco.tcl) and the split of any clock leaf over the register
+# clock slew limit (flow/clock_eco.tcl), whose database then stands as
+# 5_route.odb. The clock stage leaves a note in place of a database when it
+# has nothing to split.
+ECO_ODB       := $(RESULTS)/5_4_eco.odb
+ECO_SPEF      := $(RESULTS)/5_4_eco.spef
+CLOCK_ECO_ODB := $(RESULTS)/5_5_clock_eco.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	@rm -f $(ECO_ODB) $(ECO_SPEF)
+	@rm -f $(ECO_ODB) $(ECO_SPEF) $(CLOCK_ECO_ODB) $(CLOCK_ECO_ODB).none
 	$(call run_orfs,do-route,route)
 	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_SPEF=$(ECO_SPEF),route)
 	@test -s $(ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route; exit 1; }
 	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF),route)
 	@test -s $(ECO_ODB) || { echo "ECO stage wrote no database"; rm -f $@ $(STAMPS)/route; exit 1; }
-	mv $(ECO_ODB) $@
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco \
+	  ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF) CLOCK_ECO_ODB=$(CLOCK_ECO_ODB) CLOCK_ECO_LIBS="$(TYPICAL_LIBS)",route)
+	@if [ -s $(CLOCK_ECO_ODB) ]; then mv $(CLOCK_ECO_ODB) $@; rm $(ECO_ODB); \
+	elif [ -e $(CLOCK_ECO_ODB).none ]; then mv $(ECO_ODB) $@; \
+	else echo "clock leaf stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route; exit 1; fi
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(call run_orfs,do-finish,final)

@@ -170,6 +170,10 @@ export ROUTE_GATE_SLACK        = -20
 # Rounds of driver swaps on the routed database (flow/eco.tcl)
 export ECO_ROUNDS              = 3
 
+# A clock leaf with a register clock pin over this slew at TT (ps) is split
+# on the routed database (flow/clock_eco.tcl). Sign-off allows 60 ps.
+export CLOCK_SINK_SLEW_LIMIT   = 55
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
