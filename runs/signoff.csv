@@ -15,3 +15,19 @@ ofmt,setup_slack_ns,0.114523
 ofmt,synth_cells,42267
 ofmt,timed_endpoints,22645
 ofmt,wire_length_um,323485
+ofmt_900,bench_cycles,4258
+ofmt_900,bench_output_samples_per_kcycle,16000
+ofmt_900,bench_row_latency_qcycles,10
+ofmt_900,cell_area_um2,6146.29
+ofmt_900,core_area_um2,32097.5
+ofmt_900,die_area_um2,33675.4
+ofmt_900,excepted_endpoints,160
+ofmt_900,exceptions,10
+ofmt_900,hold_slack_ns,0.014116
+ofmt_900,max_delays_ns,4.361
+ofmt_900,period_ns,1.111
+ofmt_900,power_mw,31.1024
+ofmt_900,setup_slack_ns,0.033641
+ofmt_900,synth_cells,42267
+ofmt_900,timed_endpoints,22645
+ofmt_900,wire_length_um,337043
