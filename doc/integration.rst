@@ -373,14 +373,46 @@ an estimate. The following figures rest on these models and are estimates.
 The worst setup path (+114.5 ps at SS) and the worst hold paths of run F10
 (section 6) touch no macro.
 
-10. Open items
+10. The 900 MHz grade
+=====================
+
+The 900 MHz grade is the same block, with the same pins, budgets in ns,
+resets, power grid, hold margin and multicycle paths, at the clocks of the
+block specification, section 14 (clk 1.111 ns, clk_h 2.222 ns, clk_q
+4.444 ns). ``make handoff GRADE=900`` writes its views into
+``build/handoff_900/`` under the names of section 8. Its insertion delays
+are listed in the following table, as the project's clock report measured
+them on the routed layout and parasitics of run F14, in the form of
+section 2.3.
+
+===== ======== ====== ====== ====== ====== ====== ======= =======
+Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
+===== ======== ====== ====== ====== ====== ====== ======= =======
+func  clk      350    293.1  330.0  185.4  211.5  36.9    26.1
+func  clk_h    420    293.5  350.3  181.4  226.4  56.8    44.9
+func  clk_q    420    282.3  323.4  178.0  224.5  41.2    46.5
+shift clk      \-     308.8  345.6  192.1  218.2  36.9    26.1
+shift clk_h    \-     299.4  356.2  184.0  228.9  56.8    44.9
+shift clk_q    \-     317.2  358.4  196.4  242.9  41.2    46.5
+===== ======== ====== ====== ====== ====== ====== ======= =======
+
+At TT in mode func the trees reach 252.0 ps (clk), 268.0 ps (clk_h) and
+256.7 ps (clk_q). The macro clock pins lie 30 to 42 ps ahead of the mean
+register arrival of clk_h at SS and 23 to 34 ps ahead at FF. The block's
+worst hold slack in this grade is +14.1 ps at FF in both modes, 4 ps above
+the margin of section 6, so the grade leaves the top less room than the
+800 MHz grade's +17.4 ps. Both timing models of the grade agreed with its
+routed block within 2 ps at all 339 ports (run F14).
+
+11. Open items
 ==============
 
 The following points concern integration and are open.
 
 * The views with the arcs of section 5 come from release 1.0 (run F11), whose
-  final database equals run F10's. They have been compared with the routed
-  block only, by the model check of section 5.
+  final database equals run F10's, and those of the 900 MHz grade from
+  release 1.1 (run F16). They have been compared with the routed block
+  only, by the model check of section 5.
 * The hand-off views have not been read at a top, and no flat timing of the
   block within a top has been run. The hold margin of section 6 rests on the
   sensitivities measured on the block alone, on the layout of run F07.

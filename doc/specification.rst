@@ -561,6 +561,13 @@ input hold and the read path, while the read hold has the macro's 218 ps
 clock to output in hand. The clk_h skew, macro pins counted, then rises to
 about 55 ps.
 
+The tree is built on placement parasitics, which show every leaf near
+15 ps of slew. On the routed wires a leaf can reach the 60 ps limit on
+register clock pins at TT. The routing stage therefore splits every leaf
+with a register clock pin over 55 ps at TT on the extracted layout: the
+half of its registers further from the leaf buffer moves to a new leaf
+buffer on the same parent.
+
 In mode shift, scan_clk enters all three muxes directly, without the
 divider. Delay cells on scan_clk ahead of the clk_h and clk_q muxes stand in
 for it, so the divided trees lie about 30 ps behind clk in that mode too.
