@@ -129,11 +129,11 @@ proc split_leaf { net index } {
   return [list $parent $net $new_net $new_buffer [llength $group] [to_um [expr { round($distance) }]]]
 }
 
-# Every other instance stays where it is. The flow places fill only after
-# detailed routing, and the router takes the fill's shapes for obstacles
-# that the wires already break, so the fill is taken out before routing and
-# put back after it. With the fill in place, detailed routing started from
-# 150 to 180 markers and lost about five an iteration.
+# Every other instance stays where it is. The fill is taken out before
+# routing and put back after it, in the order of the flow's own routing
+# stage. A new detailed route of the routed database starts from about 170
+# markers that no edit causes (run F14), and the router clears them in its
+# fourth iteration.
 foreach filler [concat [insts_of_master FILLER*] [insts_of_master DECAP*]] {
   odb::dbInst_destroy $filler
 }
