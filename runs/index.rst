@@ -38,6 +38,10 @@ F08     1074560  GDS, from the tree +119     0      +6.5   0          \-    6,08
 F09     1074560  GDS, from the tree +118     0      +8.4   0          \-    6,096      50,407
 F10     6ab7ba7  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
 F11     7514369  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
+F12     8187b96  GDS, 900 MHz       +35      0      +2.5   0          0     6,146      50,976
+F13     750a370  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
+F14     3a1f931  GDS, 900 MHz, from +34      0      +3.2   0          0     6,146      50,977
+                 F12's route
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -102,6 +106,14 @@ S21     7514369  full run from make         PASS, 29 checks, record within 2% of
                  (F11)
 S22     7514369  full run with --release,   PASS, 29 checks, nothing pending; release
                  F11                        1.0 (record F11)
+S23     0d24753  full run of ofmt_900 with  FAIL: clocks, register clock slew 69.1 ps
+                 --record, F12              at TT against 60; 27 checks pass, setup
+                                            +34.7 ps, hold +15.0 ps (record F12)
+S24     3a1f931  full run of ofmt_900 with  PASS, 28 checks, runs/signoff.csv rows of
+                 --record, F14              ofmt_900 written (record F14)
+S25     750a370  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv (record F13)
+                 (F13)
 ======= ======== ========================== ==========================================
 
 3. Own checks
