@@ -729,3 +729,15 @@ The engine paths close without a change of RTL, in this order of cost:
 
 Detailed routing starts only from a global route without overflow whose
 setup slack at SS is at least -20 ps, as in the 800 MHz grade.
+
+14.4 Outcome
+------------
+
+The grade closed at the first step. With the tree built, the worst clk to
+clk slack was +50.4 ps on placement parasitics, so repair after the tree
+found no setup path to mend, and SLVT stayed at 9.4%. The routed layout
+signed off at +33.6 ps (run F14), 54 ps better than the estimate of 14.2,
+because placement and sizing worked at the grade's period from the start.
+Useful skew was not used. The one change that the grade needed was in the
+clock tree plan of section 12: a routed clock leaf whose far registers
+slewed 69 ps at TT is now split after routing.
