@@ -125,6 +125,13 @@ ports at SS and at FF (record H01). With one arc removed, the comparison
 failed. The clock reports at TT and the path groups of mode shift on the
 same database passed, and each failed on a planted bad input (record T01).
 
+The grade's design file check (``scripts/grade_design.py 900 --check``)
+passed on the committed ``design_900.json`` and failed on a copy whose clk
+period was set back to 1.25 ns, and for a grade that ``constraints/grade.sdc``
+does not list. The model check's model side failed with ``GRADE`` unset. On
+run F14 every script of the project passed for the 900 MHz grade
+(record F14).
+
 The four-state simulation (``scripts/sim_fourstate.sh``) passed at commit
 3f42b58, with every control output known in the 200 clk cycles after reset.
 Run once with the ``div_align`` pulse removed from its stimulus, it failed on
