@@ -42,6 +42,9 @@ F12     8187b96  GDS, 900 MHz       +35      0      +2.5   0          0     6,14
 F13     750a370  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
 F14     3a1f931  GDS, 900 MHz, from +34      0      +3.2   0          0     6,146      50,977
                  F12's route
+F15     7c8f621  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
+F16     7c8f621  GDS, make signoff, +34      0      +3.2   0          0     6,146      50,977
+                 900 MHz
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 2. Sign-off runs
@@ -114,6 +117,16 @@ S24     3a1f931  full run of ofmt_900 with  PASS, 28 checks, runs/signoff.csv ro
 S25     750a370  full run from make         PASS, 29 checks, record within 2% of
                  signoff in a clean clone   runs/signoff.csv (record F13)
                  (F13)
+S26     7c8f621  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv (record F16)
+                 (F15)
+S27     7c8f621  full run with --release,   PASS, 29 checks, nothing pending; release
+                 F15                        1.1, 800 MHz grade (record F16)
+S28     7c8f621  full run of ofmt_900 from  PASS, 29 checks, record within 2% of
+                 make signoff GRADE=900 in  runs/signoff.csv (record F16)
+                 a clean clone (F16)
+S29     7c8f621  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
+                 --release, F16             1.1, 900 MHz grade (record F16)
 ======= ======== ========================== ==========================================
 
 3. Own checks

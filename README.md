@@ -7,7 +7,9 @@ restores tile order, and hands raster lines of 16 samples per beat to the
 display engine. It is one flat block, `ofmt`, in ASAP7 at an 800 MHz main
 clock, with two clocks divided on the block (clk_h at 400 MHz, clk_q at
 200 MHz), a scan shift mode, and nine SRAM macros (a context RAM and an
-eight-macro double-buffered row buffer).
+eight-macro double-buffered row buffer). A 900 MHz speed grade of the same
+RTL, macros, outline and floorplan (clk_h 450 MHz, clk_q 225 MHz) is built
+and signed off beside it (specification 14).
 
 ![Routed layout](doc/images/layout.png)
 
@@ -16,7 +18,22 @@ final database equals that of the release run F11 bit for bit: the row
 buffer row flush with the north edge in facing pairs, the context RAM at the
 west edge, the logic in the south band, and the signal wiring on M3 to M7.
 It was made with `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by
-`flow/image.tcl` from the final database.
+`flow/image.tcl` from the final database. The routed 900 MHz grade of run
+F14 (commit 3a1f931), whose final database the release run F16 rebuilt, is
+in `doc/images/layout_900.png`, made the same way, with the same outline,
+floorplan and macro placement.
+
+**Release 1.1 is commit 7c8f621.** It adds the 900 MHz grade and keeps the
+800 MHz grade exactly as release 1.0 built it. `make signoff` and `make
+signoff GRADE=900` ran end to end in two clean clones of that commit, from
+empty build folders, on 8 threads each (runs F15 and F16, 101 and 123 min
+side by side). Both gave SIGNOFF PASS with 29 checks in modes func and shift
+at SS, TT and FF, the 10 ps hold margin and the record included, and every
+script of the project passed in both grades. `signoff run --release` gave
+SIGNOFF PASS on both builds (runs S27 and S29). F15's final database is
+release 1.0's bit for bit, and F16's that of run F14. Later commits change
+records and documents, and one comment in `flow/clock_eco.tcl`
+(`runs/f16_release.rst`).
 
 **Release 1.0 is commit 7514369.** `make signoff` ran end to end in a clean
 clone of that commit, from an empty build folder (run F11, on 8 threads).
@@ -29,7 +46,7 @@ SIGNOFF PASS too (run S22). CI passed in a clean clone of the release
 commit with an empty HOME. Later commits add records only. The RTL is
 frozen at commit 14080cb (`runs/index.rst`, section 4).
 
-## Targets and results
+## Targets and results, 800 MHz grade
 
 The targets of the specification and the measured figures are listed below.
 Each figure names its run (records in `runs/`). F10 is the `make signoff`
@@ -61,9 +78,52 @@ phase, and the CI run is that of commit 6ab7ba7 in a clean clone.
 | Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | F10, S15 | met |
 | Power in the sustained workload | reported | 29.2 mW | F10 | - |
 
+Run F13 rebuilt this grade after the clock periods moved into
+`constraints/grade.sdc`, and F15 at release 1.1. Both gave the final
+database of F10 bit for bit (SHA-1 45bad627), so the figures above hold
+unchanged.
+
+## Targets and results, 900 MHz grade
+
+The grade's limits are those of the 800 MHz grade at clock periods of
+1.111, 2.222 and 4.444 ns, with setup uncertainty of 34, 67 and 134 ps
+(`signoff/ofmt_900.limits.toml`). F14 is the grade's build with the clock
+leaf stage, whose final database the release run F16 rebuilt; S24 is the
+sign-off run with `--record` on it. Setup is at SS with the 5% OCV derate.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S24 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S24 | met |
+| Setup, 5% OCV, both modes | >= 0 | +33.6 ps (func, clk to clk, SS) | F14, S24 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func and shift +14.1 ps (FF); +41.6 ps at SS | F14, S24 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +33.6 ps at SS | F14 | met |
+| clk insertion delay | <= 350 ps | 330.0 ps at SS, 211.5 ps at FF, 252.0 ps at TT | F14 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 350.3 ps, clk_q 323.4 ps at SS | F14 | met |
+| Skew within a domain, macros counted | <= 80 ps | 56.8 ps at SS, 44.9 ps at FF (clk_h, macro pins 30 to 42 ps early at SS) | F14 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -60.6 to +57.2 ps at SS, -40.1 to +43.0 ps at FF | F14 | met |
+| Register clock slew at TT | <= 60 ps | 46.5 ps (69.1 ps before the clock leaf stage, F12) | F14, S24 | met |
+| Signal slew | <= 0.32 ns | no pin over | S24 | met |
+| SLVT share of cells | <= 32% | 9.40% | F14 | met |
+| Static IR drop per rail | <= 3% | 1.79% VDD, 0.78% VSS | S24 | met |
+| Outline | die area <= 33,700 um2 | 33,675.4 um2, the 800 MHz grade's | S24 | met |
+| Placed cells | <= 96,000 (planned 48,000) | 50,977 | F14 | met |
+| DRC, LVS, gate-level simulation, equivalence, crossings | pass | all pass | S24 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S24 | met |
+| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | F14 | met |
+| Power in the sustained workload | reported | 31.1 mW | S24 | - |
+
+The grade needed no change of RTL. Synthesis at 1,111 ps gave the 800 MHz
+grade's netlist bit for bit, and the worst paths, the bit-plane loops of
+the decode engines, closed by repair after the clock tree with the SLVT
+share unchanged. The one miss of the first build was a clock leaf whose far
+registers slewed 69 ps at TT on the routed wires; the routing stage now
+splits such a leaf (records F12 and F14).
+
 ## Open items
 
-`signoff/pending` is empty. The following points remain open or weak.
+`signoff/pending` is empty for both grades. The following points remain open
+or weak. Those that concern the layout hold for both grades unless noted.
 
 - The hold margin rests on a top whose extraction lies within 10% of the
   block's wire delays beyond the 5% derate, and whose input drivers are no
@@ -86,6 +146,15 @@ phase, and the CI run is that of commit 6ab7ba7 in a clean clone.
   so the clk and clk_h domains stay flushed and only the control port works
   (specification 7.5). A functional test at scan_clk cannot exercise the
   datapath.
+- 900 MHz grade: the worst setup slack is +33.6 ps at SS, against +114.5 ps
+  in the 800 MHz grade, and the worst hold +14.1 ps at FF, 4 ps above the
+  margin. The timing models and integration figures of this grade have been
+  compared with its routed block only (integration notes 10).
+- 900 MHz grade: the clock leaf stage routes the changed nets with a full
+  detailed route of the routed database, which starts from about 170
+  markers that the change does not cause and cleared them in four
+  iterations (19 min) here. A layout on which they do not clear stops the
+  flow, as the stage fails on any marker left (`runs/f14_900_clock_leaf.rst`).
 - Mutants 12 (scan clock at the clk mux) and 90 (engine flush in the loop
   control) survive. The bench now runs capture mode, but the clk domain
   reaches no pin there, and no specified flush ends before the loop does
@@ -94,19 +163,28 @@ phase, and the CI run is that of commit 6ab7ba7 in a clean clone.
 ## Test command
 
 `make ci` runs what every landing is held to: the model's self-test, the
-check that the bench cases regenerate unchanged, the four-state reset
-simulation, the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the flow from synthesis to global placement, early
-sign-off of the placed database, and the floorplan and scan targets.
-`.ci/run` installs what it needs and calls it.
+check that the bench cases regenerate unchanged, the check that
+`design_900.json` is what `scripts/grade_design.py` writes, the four-state
+reset simulation, the sign-off command's function checks (lock, design,
+bench, coverage, mutants), the bench again at the 900 MHz grade's period,
+and for each grade the flow from synthesis to global placement with the
+placed-database gate, early sign-off of the placed database, and the
+floorplan and scan targets. Coverage and mutants run for the 800 MHz grade
+only, since both grades share RTL and bench. `.ci/run` installs what it
+needs and calls it. In a clean clone with an empty HOME it passed in
+15 min (12 passed, commit 400218d).
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
 (scan shift, four-state reset, clock report at SS, TT and FF and path
 groups in both modes, SLVT share, and the comparison of each hand-off
-timing model with the routed block). It takes about 80 minutes on 8 threads
+timing model with the routed block). It takes about 85 minutes on 8 threads
 and is not part of CI. `make handoff` builds the views alone from the final
-database, into `build/handoff/`.
+database, into `build/handoff/`. With `GRADE=900` every one of these
+targets builds and signs off the 900 MHz grade instead, in `build/flow_900/`
+and `build/handoff_900/` with `signoff/ofmt_900.toml`, so the two grades
+never share a database. The clock periods of both grades are in
+`constraints/grade.sdc`.
 
 ## Tools
 
