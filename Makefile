@@ -84,12 +84,12 @@ $(STAMPS)/detail_place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,$< flow/connect.tcl,Placement)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call write_stamp,$< flow/setup.tcl flow/clocks.tcl flow/cts.tcl flow/post_cts.tcl \
-	  flow/shift_mode.tcl flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
+	$(call write_stamp,$< flow/setup.tcl flow/clocks.tcl flow/cts.tcl flow/post_cts.tcl flow/scan.tcl \
+	  flow/scan_order.tcl flow/hold_tree.tcl flow/shift_mode.tcl flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/extract.tcl flow/eco.tcl \
-	  flow/clock_eco.tcl flow/setup.tcl flow/stage_report.tcl,Routing)
+	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/extract.tcl flow/eco.tcl flow/hold_eco.tcl \
+	  flow/route_eco.tcl flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
@@ -113,40 +113,78 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place
 	$(call run_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,detail_place)
 
-# The tree stage ends with mode shift (flow/shift_mode.tcl), in a session of
-# its own, whose database then stands as 4_cts.odb. ORFS's run target pipes
-# the session through tee, so its result file is the sign of success.
+# The tree stage ends with sessions of their own, the hold repair of mode
+# func at FF and then at SS (flow/hold_tree.tcl) and mode shift
+# (flow/shift_mode.tcl), whose databases each stand as 4_cts.odb in turn.
+# ORFS's run target pipes a session through tee, so its result file is the
+# sign of success.
+TREE_HOLD_ODB  := $(RESULTS)/4_1_hold.odb
 SHIFT_MODE_ODB := $(RESULTS)/4_2_shift_mode.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
-	@rm -f $(SHIFT_MODE_ODB)
+	@rm -f $(TREE_HOLD_ODB) $(SHIFT_MODE_ODB)
 	$(call run_orfs,do-cts,cts)
+	for corner in FF SS; do \
+	  libs="$(FAST_LIBS)"; [ $$corner = SS ] && libs="$(SLOW_LIBS)"; \
+	  rm -f $(TREE_HOLD_ODB); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_tree.tcl RUN_LOG_NAME_STEM=4_1_hold_$$corner \
+	    TREE_HOLD_CORNER=$$corner TREE_HOLD_LIBS="$$libs" TREE_HOLD_ODB=$(TREE_HOLD_ODB) || { rm -f $@ $(STAMPS)/cts; exit 1; }; \
+	  test -s $(TREE_HOLD_ODB) || { echo "hold stage at $$corner wrote no database"; rm -f $@ $(STAMPS)/cts; exit 1; }; \
+	  cp $(TREE_HOLD_ODB) $@; \
+	done
 	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/shift_mode.tcl RUN_LOG_NAME_STEM=4_2_shift_mode \
 	  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc SHIFT_MODE_ODB=$(SHIFT_MODE_ODB),cts)
 	@test -s $(SHIFT_MODE_ODB) || { echo "shift mode stage wrote no database"; rm -f $@ $(STAMPS)/cts; exit 1; }
 	mv $(SHIFT_MODE_ODB) $@
 
-# Routing ends with a slew repair on the extracted layout (flow/extract.tcl,
-# then flow/eco.tcl) and the split of any clock leaf over the register
-# clock slew limit (flow/clock_eco.tcl), whose database then stands as
-# 5_route.odb. The clock stage leaves a note in place of a database when it
-# has nothing to split.
-ECO_ODB       := $(RESULTS)/5_4_eco.odb
-ECO_SPEF      := $(RESULTS)/5_4_eco.spef
-CLOCK_ECO_ODB := $(RESULTS)/5_5_clock_eco.odb
+# Routing ends with ECOs on the extracted layout, each session on its own:
+# driver swaps for slew (flow/eco.tcl), the split of any clock leaf over the
+# register clock slew limit (flow/route_eco.tcl), then the hold misses of
+# each mode at the fast corner (flow/hold_eco.tcl) and their delay cells
+# (flow/route_eco.tcl again). A leaf split moves register clocks, so the
+# layout is extracted again before the hold sessions read it. Each ECO that
+# changes wires routes the layout again, and a route ECO stage leaves a note
+# in place of a database when it has nothing to do. The last database
+# stands as 5_route.odb.
+ECO_ODB        := $(RESULTS)/5_4_eco.odb
+ECO_SPEF       := $(RESULTS)/5_4_eco.spef
+CLOCK_ECO_ODB  := $(RESULTS)/5_5_clock_eco.odb
+CLOCK_ECO_SPEF := $(RESULTS)/5_5_clock_eco.spef
+HOLD_ECO       := $(RESULTS)/5_6_hold
+HOLD_ECO_ODB   := $(RESULTS)/5_6_hold_eco.odb
+ROUTE_ECO       = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl CLOCK_ECO_LIBS="$(TYPICAL_LIBS)"
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	@rm -f $(ECO_ODB) $(ECO_SPEF) $(CLOCK_ECO_ODB) $(CLOCK_ECO_ODB).none
+	@rm -f $(ECO_ODB) $(ECO_SPEF) $(CLOCK_ECO_ODB)* $(CLOCK_ECO_SPEF) $(HOLD_ECO)_*.txt $(HOLD_ECO_ODB)*
 	$(call run_orfs,do-route,route)
-	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_SPEF=$(ECO_SPEF),route)
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF),route)
 	@test -s $(ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route; exit 1; }
 	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF),route)
 	@test -s $(ECO_ODB) || { echo "ECO stage wrote no database"; rm -f $@ $(STAMPS)/route; exit 1; }
-	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco \
-	  ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF) CLOCK_ECO_ODB=$(CLOCK_ECO_ODB) CLOCK_ECO_LIBS="$(TYPICAL_LIBS)",route)
-	@if [ -s $(CLOCK_ECO_ODB) ]; then mv $(CLOCK_ECO_ODB) $@; rm $(ECO_ODB); \
-	elif [ -e $(CLOCK_ECO_ODB).none ]; then mv $(ECO_ODB) $@; \
+	$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_5_clock_eco ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF) \
+	  ROUTE_ECO_ODB=$(CLOCK_ECO_ODB) HOLD_ECO_LISTS= || { rm -f $(STAMPS)/route; exit 1; }
+	@if [ -s $(CLOCK_ECO_ODB) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
+	    EXTRACT_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) || { rm -f $(STAMPS)/route; exit 1; }; \
+	  test -s $(CLOCK_ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route; exit 1; }; \
+	elif [ -e $(CLOCK_ECO_ODB).none ]; then ln -sf $(notdir $(ECO_ODB)) $(CLOCK_ECO_ODB); ln -sf $(notdir $(ECO_SPEF)) $(CLOCK_ECO_SPEF); \
 	else echo "clock leaf stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route; exit 1; fi
+	for mode in func shift; do for corner in FF SS TT; do \
+	  sdc=$(CURDIR)/constraints/shift.sdc; [ $$mode = func ] && sdc=$(CURDIR)/$(FUNC_SDC); \
+	  libs="$(FAST_LIBS)"; [ $$corner = SS ] && libs="$(SLOW_LIBS)"; [ $$corner = TT ] && libs="$(TYPICAL_LIBS)"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_$${mode}_$$corner \
+	    HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_SDC=$$sdc HOLD_ECO_LIBS="$$libs" \
+	    HOLD_ECO_LIST=$(HOLD_ECO)_$${mode}_$$corner.txt ECO_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) \
+	    || { rm -f $(STAMPS)/route; exit 1; }; \
+	  test -e $(HOLD_ECO)_$${mode}_$$corner.txt || { echo "hold stage of $$mode at $$corner wrote no list"; rm -f $(STAMPS)/route; exit 1; }; \
+	done; done
+	$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_6_hold_eco ECO_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) \
+	  ROUTE_ECO_ODB=$(HOLD_ECO_ODB) HOLD_ECO_LISTS="$(foreach mode,func shift,$(foreach corner,FF SS TT,$(HOLD_ECO)_$(mode)_$(corner).txt))" || { rm -f $(STAMPS)/route; exit 1; }
+	@if [ -s $(HOLD_ECO_ODB) ]; then mv $(HOLD_ECO_ODB) $@; \
+	elif [ -e $(HOLD_ECO_ODB).none ]; then cp $(CLOCK_ECO_ODB) $@; \
+	else echo "hold ECO stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route; exit 1; fi
+	@rm -f $(ECO_ODB) $(CLOCK_ECO_ODB)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(call run_orfs,do-finish,final)
@@ -272,6 +310,7 @@ signoff-checks:
 	}; \
 	check signoff signoff run signoff/$(SIGNOFF_NAME).toml -D variant=$(FLOW_VARIANT) --out build/signoff/$(SIGNOFF_NAME); \
 	check scan_shift scripts/scan_shift.sh $(FINAL).v $(SIGNOFF_LOGS)/scan_shift; \
+	check scan_select_proof scripts/scan_select_proof.sh $(FINAL).v $(SIGNOFF_LOGS)/scan_select_proof; \
 	check fourstate scripts/sim_fourstate.sh $(SIGNOFF_LOGS)/fourstate; \
 	for sdc in $(MODE_SDCS); do \
 	  mode=$$(basename $$sdc .sdc | sed "s/_[0-9]*$$//"); \
@@ -352,6 +391,25 @@ figures:
 	@grep '^figures' $(REPORTS)/figures.log
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(WORK_HOME)/runtime ODB=$(ODB) \
 	  IMAGE=$(FIGURES)/$(FLOW_VARIANT)_$(basename $(notdir $(ODB))).png $(OPENROAD) flow/image.tcl
+
+# Hold buffers of the routed build by stage, endpoint and scan hop, with the
+# hops' fast-corner hold slack in each mode. The two runs share every other
+# figure, which must agree when their TSV files are joined.
+HOLD_CENSUS    := $(WORK_HOME)/hold_census
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+
+.PHONY: hold-census
+hold-census:
+	@mkdir -p $(HOLD_CENSUS)
+	@for mode in func shift; do \
+	  env MODE=$$mode RESULTS=$(RESULTS) FAST_LIBS="$(FAST_LIBS)" FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=constraints/shift.sdc \
+	    SIGNOFF_REPORT=$(SIGNOFF_REPORT) OUT=$(HOLD_CENSUS)/$$mode.txt \
+	    openroad -no_init -threads 4 -exit scripts/hold_census.tcl > $(HOLD_CENSUS)/$$mode.log 2>&1 \
+	    || { grep -E '^(FAIL|Error|hold_census)' $(HOLD_CENSUS)/$$mode.log | tail -5; exit 1; }; \
+	  grep '^hold_census: PASS' $(HOLD_CENSUS)/$$mode.log; \
+	done
+	@awk -F'\t' '$$1 in value { if (value[$$1] != $$2) { print "hold_census: FAIL, " $$1 " differs between modes" > "/dev/stderr"; bad = 1 } next } \
+	  { value[$$1] = $$2; print } END { exit bad }' $(HOLD_CENSUS)/func.tsv $(HOLD_CENSUS)/shift.tsv > $(HOLD_CENSUS)/hold_census.tsv
 
 print-placed:
 	@echo $(PLACED)

@@ -27,6 +27,17 @@ set_case_analysis 0 [get_ports test_mode]
 # gate on its functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan flop's Liberty has an SI hold check that no SE condition guards,
+# so the case above leaves every scan hop timed for hold at this mode's
+# clocks. With SE at 0 the flop never takes SI, so that check guards nothing
+# here, and it is cut for hold only. Mode shift times SI in full, and
+# scripts/scan_select_proof.sh proves on the netlist that every SE is 0 in
+# this mode. The netlist has no SI pins before scan insertion.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+  set_false_path -hold -to $scan_inputs
+}
+
 # ============================================================================
 # Environment
 # ============================================================================

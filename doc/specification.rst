@@ -741,3 +741,95 @@ because placement and sizing worked at the grade's period from the start.
 Useful skew was not used. The one change that the grade needed was in the
 clock tree plan of section 12: a routed clock leaf whose far registers
 slewed 69 ps at TT is now split after routing.
+
+15. Hold repair
+===============
+
+Release 1.1 carried 9,594 hold buffers in the 800 MHz grade and 9,868 in
+the 900 MHz grade, about 19% of the placed cells and 11% of the cell area
+(record C01). The flow repaired hold three times with BUFx2 (RVT): after
+the tree in mode func with 20 ps, after the tree in mode shift with 25 ps,
+and after global routing with 20 ps. Sign-off asks 10 ps over the 8 ps
+uncertainty (section 12).
+
+15.1 Causes
+-----------
+
+The causes found are listed in the following table, with the share of the
+release's buffers that each touched and the fix.
+
+=============================== ======================================== ===================================
+Cause                           Effect                                   Fix
+=============================== ======================================== ===================================
+Two corners in one session      The fast corner took the slow delay of   Hold repaired in one session for
+                                the divider, so clk_h captured about      each corner (section 15.3)
+                                48 ps late at FF. The tree stage saw
+                                873 clk_h endpoints under its margin,
+                                worst -73.6 ps, that sign-off finds met
+                                (record C02).
+SI timed in mode func           6,375 buffers ended on SI pins. The      SI hold cut in mode func
+                                SDFH hold check on SI has no SE          (section 15.2)
+                                condition, so the case on scan_en
+                                leaves it timed.
+Chains stitched by location     2,474 of 4,993 hops crossed leaves. An   Chains in tree order
+                                unbuffered hop across branches kept      (section 15.4)
+                                7.3 ps at the median.
+Margins above the error         A hop within one leaf keeps 18 ps at     Margins from the measured error
+                                the median, under the 20 and 25 ps       (section 15.3)
+                                that the flow repaired to.
+=============================== ======================================== ===================================
+
+15.2 Mode func and the scan inputs
+----------------------------------
+
+Mode func does not time hold at the SI pins. In that mode ``scan_en`` is 0,
+every SE pin follows it through a buffer tree, and the SDFH stores D when SE
+is 0, so a value at SI never reaches a flop. The constraints of mode func
+therefore carry ``set_false_path -hold`` to every SI pin. Setup at SI stays
+timed, so no endpoint loses its constraint, and check_setup lists the same
+11 unconstrained endpoints with and without the cut (the first flop of each
+chain and the three reset synchronizer inputs). Mode shift times hold at
+every SI pin at every corner. The project check ``scan_select_proof`` proves
+on the final netlist, by SAT with ``scan_en`` and ``test_mode`` at 0, that
+the SE pin of every one of the 5,001 scan flops is 0, and proves from the
+Liberty that the SDFH then stores D. A capture cycle of a scan test runs with
+``scan_en`` at 0 too, so mode shift's timing of D covers it.
+
+15.3 Margins
+------------
+
+Each repair keeps sign-off's 10 ps plus the error of its own timing view
+against sign-off's, measured endpoint by endpoint on the release 1.1 build
+(record C02). The stages before routing cover the 95th percentile of the
+error of the D and SI endpoints, which are 98% of those near the margin.
+The routed, extracted database then gets a last repair of its own, in each
+mode at FF, SS and TT, with one corner in a session as sign-off has it, and
+a new detailed route. Its margin covers only what a new detailed route of
+the whole layout moves, which is the largest change of hold slack on an
+unchanged clock between the extracted layout before run F16's clock leaf
+route and sign-off's (3.3 ps). Global routing repairs setup only. The
+margins are listed in the following table.
+
+=============================== ============================== ========== =========
+Repair                          Error measured                 Error      Margin
+=============================== ============================== ========== =========
+Tree, mode func, FF then SS     95th percentile, D and SI      3.4 ps     13.4 ps
+Tree, mode shift                95th percentile, D and SI      3.9 ps     13.9 ps
+Tester inputs, mode shift       95th percentile, 203 endpoints 8.2 ps     18.2 ps
+Scan inputs, mode shift         Largest of the eight           35.2 ps    45.2 ps
+Routed layout, both modes       Largest change from a new      3.3 ps     13.3 ps
+                                detailed route
+=============================== ============================== ========== =========
+
+The macro pins, whose estimate errs by 10 ps at the 95th percentile, are
+left to the routed repair.
+
+15.4 Chain order
+----------------
+
+After the tree is built, each tree's scan flops are stitched again leaf by
+leaf, from the latest mean leaf arrival to the earliest, and within a leaf
+from nearest neighbour to nearest neighbour. A hop that leaves a leaf then
+launches no earlier than it captures. Each tree's flops are cut into its
+chains in equal parts, and the parts take the scan pins in order of height.
+No chain crosses trees, so section 9 still holds.

@@ -138,18 +138,17 @@ export CLOCK_DELAY_LIMIT       = 16
 export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_SLEW_MARGIN = 30
 
-# Hold repair margins in ps, the Liberty unit. Sign-off keeps the 10 ps hold
-# margin of the specification's clock tree plan. Run F07 lost up to 8 ps of
-# hold between global routing and sign-off in mode func. Mode shift is
-# repaired once, after the tree.
-export HOLD_SLACK_MARGIN       = 20
-export SHIFT_HOLD_MARGIN       = 25
+# Hold repair margins in ps, the Liberty unit: sign-off's 10 ps and the
+# error of each stage's estimate against extraction (specification 15).
+# Mode shift is repaired once, after the tree.
+export TREE_HOLD_MARGIN        = 13.4
+export SHIFT_HOLD_MARGIN       = 13.9
 
 # Mode shift (flow/shift_mode.tcl): hold margins from the scan inputs and
 # from the functional inputs at the tester (ps), and the delay cell that
 # gives them
-export SCAN_IN_HOLD_MARGIN     = 80
-export TESTER_IN_HOLD_MARGIN   = 35
+export SCAN_IN_HOLD_MARGIN     = 45.2
+export TESTER_IN_HOLD_MARGIN   = 18.2
 export SCAN_IN_DELAY_CELL      = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
@@ -170,8 +169,14 @@ export ROUTE_GATE_SLACK        = -20
 # Rounds of driver swaps on the routed database (flow/eco.tcl)
 export ECO_ROUNDS              = 3
 
+# Hold misses of each mode on the extracted layout get delay cells until
+# they reach ROUTE_HOLD_MARGIN (ps) at the fast corner (flow/hold_eco.tcl)
+export ROUTE_HOLD_MARGIN       = 13.3
+export ROUTE_HOLD_ROUNDS       = 6
+export ROUTE_HOLD_CELL         = BUFx2_ASAP7_75t_R
+
 # A clock leaf with a register clock pin over this slew at TT (ps) is split
-# on the routed database (flow/clock_eco.tcl). Sign-off allows 60 ps.
+# on the routed database (flow/route_eco.tcl). Sign-off allows 60 ps.
 export CLOCK_SINK_SLEW_LIMIT   = 55
 
 # ----------------------------------------------------------------------------

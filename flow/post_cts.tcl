@@ -293,6 +293,15 @@ dict for {clock count} $added {
 close $report
 
 # ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
+scan_reorder $::env(SCAN_CHAINS)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------
 
@@ -320,7 +329,9 @@ stage_report 4_cts_pre_repair
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# Setup only: hold in mode func is repaired in a session of its own
+# (flow/hold_tree.tcl).
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,3 +23,23 @@ foreach name {congestion.rpt congestion_post_repair_design.rpt congestion_post_r
               congestion_post_recover_power.rpt} {
   file delete -force [file join $::env(REPORTS_DIR) $name]
 }
+
+# Hold is left to the routed database (flow/hold_eco.tcl). This session
+# carries both corners, and the timer then gives the divided clocks the
+# slow corner's delay up to and through the divider at the fast corner too,
+# so a hold repair here would buffer paths into clk_h and clk_q that meet
+# hold at sign-off.
+proc repair_timing_helper { args } {
+  set additional_args {}
+  append_env_var additional_args SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var additional_args SETUP_MOVE_SEQUENCE -sequence 1
+  append_env_var additional_args TNS_END_PERCENT -repair_tns 1
+  append_env_var additional_args SKIP_PIN_SWAP -skip_pin_swap 0
+  append_env_var additional_args SKIP_GATE_CLONING -skip_gate_cloning 0
+  append_env_var additional_args SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
+  append_env_var additional_args SKIP_LAST_GASP -skip_last_gasp 0
+  append_env_var additional_args SKIP_VT_SWAP -skip_vt_swap 0
+  append_env_var additional_args SKIP_CRIT_VT_SWAP -skip_crit_vt_swap 0
+  append_env_var additional_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+  log_cmd repair_timing -setup {*}$additional_args {*}$args -verbose
+}

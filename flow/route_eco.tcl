@@ -1,19 +1,21 @@
 # ============================================================================
-# clock_eco.tcl : split clock leaves whose far sinks slew too slowly
+# route_eco.tcl : hold cells and clock leaf splits on the routed database
 # ============================================================================
 
-# The tree is built on placement estimates, which put every leaf's sink slew
-# near 15 ps. On the routed layout of run F12 one leaf of 30 registers over
-# 50 um reached 69 ps at TT, over the 60 ps that sign-off allows a register
-# clock pin. This stage gives the far half of such a leaf a leaf buffer of
-# its own, driven by the same parent, and routes the three nets again. It
-# reads ECO_ODB with ECO_SPEF and the typical libraries (CLOCK_ECO_LIBS).
-# It writes CLOCK_ECO_ODB only when it changed something, and otherwise a
-# note beside it, so a layout without such a leaf stays as it was.
+# Two edits share one new route. The delay cells that flow/hold_eco.tcl
+# found for each mode (HOLD_ECO_LISTS) go in front of their endpoints. The
+# tree is built on placement estimates, which put every leaf's sink slew
+# near 15 ps, and on the routed layout of run F12 one leaf of 30 registers
+# over 50 um reached 69 ps at TT, over the 60 ps that sign-off allows a
+# register clock pin. Such a leaf gives its far half to a new leaf buffer on
+# the same parent. The stage reads ECO_ODB with ECO_SPEF and the typical
+# libraries (CLOCK_ECO_LIBS). It writes ROUTE_ECO_ODB only when it changed
+# something, and otherwise a note beside it, so the layout stays as it was.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/clocks.tcl
 
 source_env_var_if_exists PLATFORM_TCL
 foreach lib $::env(CLOCK_ECO_LIBS) {
@@ -27,7 +29,7 @@ read_spef $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 set limit [expr { $::env(CLOCK_SINK_SLEW_LIMIT) }]
-set report [report_file clock_eco.rpt]
+set report [report_file route_eco.rpt]
 
 # ----------------------------------------------------------------------------
 # Leaves over the limit
@@ -57,11 +59,42 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "register clock pins over $limit ps at TT: [llength [concat {*}[dict values $leaves]]]"
-puts "clock_eco: [dict size $leaves] leaves with register clock pins over $limit ps at TT"
-if { [dict size $leaves] == 0 } {
+puts "route_eco: [dict size $leaves] leaves with register clock pins over $limit ps at TT"
+
+# ----------------------------------------------------------------------------
+# Hold cells
+# ----------------------------------------------------------------------------
+
+# Each list line holds an endpoint, its cell count and its slack before.
+# An endpoint listed in both modes takes the larger count.
+set hold_cells [dict create]
+if { ![info exists ::env(HOLD_ECO_LISTS)] } {
+  utl::error FLW 965 "HOLD_ECO_LISTS is not set."
+}
+foreach list $::env(HOLD_ECO_LISTS) {
+  set stream [open $list]
+  foreach line [split [read $stream] "\n"] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { ![regexp {^(\S+) ([0-9]+) (-?[0-9.]+)$} $line -> pin count slack] } {
+      utl::error FLW 963 "Unreadable line in $list: $line"
+    }
+    if { ![dict exists $hold_cells $pin] || [dict get $hold_cells $pin] < $count } {
+      dict set hold_cells $pin $count
+    }
+    puts $report "hold: $pin, [format %.1f $slack] ps, $count cells ([file tail $list])"
+  }
+  close $stream
+}
+puts $report "hold: [dict size $hold_cells] endpoints,\
+  [tcl::mathop::+ 0 {*}[dict values $hold_cells]] delay cells"
+puts "route_eco: [dict size $hold_cells] endpoints take hold cells"
+
+if { [dict size $leaves] == 0 && [dict size $hold_cells] == 0 } {
   close $report
-  set stream [open $::env(CLOCK_ECO_ODB).none w]
-  puts $stream "no register clock pin over $limit ps at TT"
+  set stream [open $::env(ROUTE_ECO_ODB).none w]
+  puts $stream "no register clock pin over $limit ps at TT and no hold miss under the margin"
   close $stream
   exit
 }
@@ -144,6 +177,34 @@ set_global_routing_layer_adjustment M2 $::env(M2_ROUTING_ADJUSTMENT)
 global_route -start_incremental
 set touched {}
 set new_buffers {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+dict for {name count} $hold_cells {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    utl::error FLW 964 "Hold endpoint $name is not in the database."
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched [$iterm getNet]
+  lassign [iterm_centre $iterm] x y
+  for { set cell 0 } { $cell < $count } { incr cell } {
+    insert_buffer -buffer_cell $::env(ROUTE_HOLD_CELL) -load_pins $pin \
+      -location [list [to_um $x] [to_um $y]] -buffer_name route_hold -net_name route_hold_net
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend new_buffers $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" } {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+
 set index 0
 dict for {name slews} $leaves {
   lassign [split_leaf [$block findNet $name] $index] parent net new_net new_buffer moved distance
@@ -154,9 +215,13 @@ dict for {name slews} $leaves {
   incr index
 }
 
+set new_names [dict create]
+foreach buffer $new_buffers {
+  dict set new_names [$buffer getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if { $inst ni $new_buffers && [$inst getPlacementStatus] eq "PLACED" } {
+  if { ![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -182,14 +247,14 @@ global_route -end_incremental
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_5_clock_eco_drc.rpt] -verbose 1
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_5_route_eco_drc.rpt] -verbose 1
 set markers [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 global_connect
 puts $report "detailed routing markers: $markers"
 close $report
 if { $markers > 0 } {
-  utl::error FLW 962 "Clock leaf ECO left $markers routing markers."
+  utl::error FLW 962 "Routed ECO left $markers routing markers."
 }
 
-write_db $::env(CLOCK_ECO_ODB)
+write_db $::env(ROUTE_ECO_ODB)
