@@ -29,7 +29,7 @@ read_spef $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 set limit [expr { $::env(CLOCK_SINK_SLEW_LIMIT) }]
-set report [report_file route_eco.rpt]
+set report [report_file [file rootname [file tail $::env(ROUTE_ECO_ODB)]].rpt]
 
 # ----------------------------------------------------------------------------
 # Leaves over the limit
@@ -243,11 +243,28 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 
+# With the old wires standing, a probe of 82 hold cells stopped the router
+# in its third iteration with DRT-1231, a pin beside a new cell without an
+# access point. With hold cells every wire is therefore taken out, and the
+# layout is routed afresh from its guides.
+if { [dict size $hold_cells] > 0 } {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_5_route_eco_drc.rpt] -verbose 1
+set stem [file rootname [file tail $::env(ROUTE_ECO_ODB)]]
+detailed_route -output_drc [file join $::env(REPORTS_DIR) ${stem}_drc.rpt] -verbose 1
 set markers [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 global_connect

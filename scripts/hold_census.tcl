@@ -117,6 +117,35 @@ read_db $final_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Origin of a placed cell, from the names that each step gives its cells.
+# Scan replaces flops one for one, so its flops count under synthesis.
+set origin_order {synthesis "scan flops" "port buffers" "clock tree" "repair" "hold buffers" "delay cells"}
+set origins [dict create]
+foreach origin $origin_order {
+  dict set origins $origin {0 0.0}
+}
+proc cell_origin { name master } {
+  if { [regexp {^(route_)?hold[0-9]} $name] } {
+    return "hold buffers"
+  }
+  if { [regexp {^(scan_in_delay|tester_in_delay|shift_delay|clock_delay)} $name] } {
+    return "delay cells"
+  }
+  if { [regexp {^(clkbuf|clkload|clock_root|macro_clock_buffer|trunk_leaf)} $name] } {
+    return "clock tree"
+  }
+  if { [regexp {^(input|output|port_buffer)[0-9]} $name] } {
+    return "port buffers"
+  }
+  if { [regexp {^(place|wire|load_slew|rebuffer|split|clone|max_length|fanout)[0-9]} $name] } {
+    return "repair"
+  }
+  if { [string match SDFH* $master] } {
+    return "scan flops"
+  }
+  return synthesis
+}
+
 proc master_area { master } {
   global dbu
   return [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
@@ -161,6 +190,9 @@ foreach inst [$block getInsts] {
   }
   dict incr logic cells
   dict set logic area [expr { [dict get $logic area] + $area }]
+  set origin [cell_origin $name $master_name]
+  dict set origins $origin [list [expr { [lindex [dict get $origins $origin] 0] + 1 }] \
+    [expr { [lindex [dict get $origins $origin] 1] + $area }]]
   if { [regexp {^TIE} $master_name] } {
     dict incr logic tie
     dict set logic tie_area [expr { [dict get $logic tie_area] + $area }]
@@ -215,6 +247,15 @@ figure standard_cells_without_tie [expr { [dict get $logic cells] - [dict get $l
 figure standard_cell_area_without_tie_um2 [format %.3f [expr { [dict get $logic area] - [dict get $logic tie_area] }]]
 figure signoff_placed_cells [expr { int([dict get $power placed_cells]) }]
 figure signoff_cell_area_um2 [format %.3f [dict get $power cell_area_um2]]
+
+say ""
+say "Standard cells by origin"
+say [format "%-28s %8s %12s" origin count "area um2"]
+foreach origin $origin_order {
+  lassign [dict get $origins $origin] count sum
+  say [format "%-28s %8d %12.2f" $origin $count $sum]
+  figure "cells_[string map {" " _} $origin]" $count
+}
 
 say ""
 say "Hold buffers by master"
