@@ -600,12 +600,9 @@ as common, which are the divided trees and the macro clock nets. The clk
 port edge moves nothing inside the block, because the port buffer is common
 to every register and to the divider, whose trees start beside the pin.
 
-The flow repairs hold with 20 ps in mode func, at the tree and after global
-routing, which covers the 8 ps that run F07 lost between global routing and
-sign-off. Mode shift is repaired once, at the tree, with 25 ps, and the
-paths from the functional inputs, which the tester drives in that mode, keep
-35 ps. The placement estimate gives the long wires from those pins up to
-14 ps more delay than extraction does (run F09).
+The flow keeps its own hold margins above those 10 ps for the error of its
+estimates, and repairs the last misses on the extracted layout (section
+15.3).
 
 13. Power grid
 ==============
@@ -833,3 +830,44 @@ from nearest neighbour to nearest neighbour. A hop that leaves a leaf then
 launches no earlier than it captures. Each tree's flops are cut into its
 chains in equal parts, and the parts take the scan pins in order of height.
 No chain crosses trees, so section 9 still holds.
+
+15.5 Clock offsets
+------------------
+
+The divided trees lie 30 ps behind clk, and the macro clock pins 20 to
+40 ps ahead of their registers (section 12). Both were kept, because each
+helps hold on more endpoints than it costs, as the following table shows
+for the release 1.1 build (record C02, FF, endpoints under 60 ps at
+sign-off out of all).
+
+=================================== ================== ===================
+Endpoints                           Offset for hold    Under 60 ps
+=================================== ================== ===================
+clk to clk_h and clk_q              costs 30 ps        0 of 30
+clk_h and clk_q to clk              gains 30 ps        248 of 266
+Register to macro input             gains 20 to 40 ps  1,070 of 1,146
+Macro output to register            costs 20 to 40 ps  none is the worst
+                                                       path of its
+                                                       endpoint
+=================================== ================== ===================
+
+Only 19 hold buffers of release 1.1 ended at macro pins. The clock tree
+plan is therefore unchanged.
+
+
+15.6 Hold cells
+---------------
+
+The kit's hold cells HB1xp67 to HB4xp67 fall under the platform's bar on
+``*xp*`` cells. A probe on the release 1.1 databases (record D1, section 5)
+found that the resizer honours a change of the bar between two repairs in
+one session, and that it then always picks HB4xp67 (RVT), about 41 ps at
+FF and 87 ps at SS, for every hold buffer. On the tree database it needed
+1,588 cells against 4,612 BUFx2 for the same 20 ps, at half the area, but
+cost 27 ps of setup at SS. The pin access step found every pin of the four
+cells reachable, and a first detailed route iteration ended with about as
+many markers as the flow's own. The detailed route did not finish in the
+probe, so the condition of clean routing is not shown, and the 900 MHz
+grade keeps only 6 ps of setup at global routing. The flow therefore keeps
+BUFx2 for hold repair in this release, and the hold cells stay an open
+item.
