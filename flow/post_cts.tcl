@@ -43,6 +43,19 @@ foreach mux [clock_muxes] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# Before the port buffers, so that the scan ports get theirs on the new
+# chain ends. Only the order of arrivals within a tree counts here.
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+scan_reorder $::env(SCAN_CHAINS)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -291,15 +304,6 @@ dict for {clock count} $added {
   puts "tree alignment: $count delay cells ahead of $clock"
 }
 close $report
-
-# ----------------------------------------------------------------------------
-# Scan chains in tree order
-# ----------------------------------------------------------------------------
-
-source $::env(FLOW_DIR)/scan.tcl
-source $::env(FLOW_DIR)/scan_order.tcl
-scan_reorder $::env(SCAN_CHAINS)
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Scan enable

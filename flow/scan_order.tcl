@@ -32,8 +32,20 @@ proc scan_head_net { bterm } {
   utl::error FLW 970 "Scan input [$bterm getName] reaches no scan flop."
 }
 
-# Pin that the last flop of a chain drives, walking back from the scan
-# output port through buffers
+proc net_sinks { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pin at which the chain leaves for the scan output port, walking back from
+# the port through buffers that serve the port alone. A buffer that also
+# drives the last flop's functional loads stays where it is, because moving
+# it would hand those loads to another flop.
 proc scan_tail_pin { bterm } {
   set net [$bterm getNet]
   set pin $bterm
@@ -48,6 +60,9 @@ proc scan_tail_pin { bterm } {
     }
     if { ![regexp {^BUF} [$master getName]] } {
       break
+    }
+    if { [net_sinks $net] > 1 } {
+      return [list $pin $net]
     }
     set pin [[$driver getInst] findITerm A]
     set net [$pin getNet]
@@ -85,8 +100,45 @@ proc leaf_walk { insts previous } {
   return $ordered
 }
 
+# Pins that each scan flop reaches through buffers, other than SI pins and
+# the scan output ports: its functional loads, which a new chain order must
+# leave as they are.
+proc functional_loads { } {
+  set loads [dict create]
+  foreach inst [insts_of_master SDFH*] {
+    set found {}
+    set nets [list [[$inst findITerm QN] getNet]]
+    while { [llength $nets] } {
+      set nets [lassign $nets net]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if { ![string match scan_out* [$bterm getName]] } {
+          lappend found [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if { [regexp {^BUF} $master] } {
+          lappend nets [output_net $load]
+        } elseif { !([string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI") } {
+          lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    dict set loads [$inst getName] [lsort $found]
+  }
+  return $loads
+}
+
 proc scan_reorder { chains } {
   set block [ord::get_db_block]
+  set loads_before [functional_loads]
 
   # Chains as they stand
   set heads [dict create]
@@ -207,4 +259,16 @@ proc scan_reorder { chains } {
       odb::dbNet_destroy $net
     }
   }
+
+  set changed 0
+  dict for {name loads} [functional_loads] {
+    if { $loads ne [dict get $loads_before $name] } {
+      puts "scan order: functional loads of $name changed"
+      incr changed
+    }
+  }
+  if { $changed } {
+    utl::error FLW 974 "The new chain order changed the functional loads of $changed scan flops."
+  }
+  puts "scan order: functional loads of [dict size $loads_before] scan flops unchanged"
 }
