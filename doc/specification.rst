@@ -800,8 +800,10 @@ against sign-off's, measured endpoint by endpoint on the release 1.1 build
 (record C02). The stages before routing cover the 95th percentile of the
 error of the D and SI endpoints, which are 98% of those near the margin.
 The routed, extracted database then gets a last repair of its own, in each
-mode at FF, SS and TT, with one corner in a session as sign-off has it, and
-a new detailed route. Its margin covers only what a new detailed route of
+mode at FF, SS and TT, with one corner in a session as sign-off has it. Its
+delay cells go in front of their endpoints, and the whole layout is routed
+afresh from its global route guides, because a probe that kept the old
+wires stopped the router on a pin beside a new cell (record D1). Its margin covers only what a new detailed route of
 the whole layout moves, which is the largest change of hold slack on an
 unchanged clock between the extracted layout before run F16's clock leaf
 route and sign-off's (3.3 ps). Global routing repairs setup only. The
@@ -871,3 +873,14 @@ probe, so the condition of clean routing is not shown, and the 900 MHz
 grade keeps only 6 ps of setup at global routing. The flow therefore keeps
 BUFx2 for hold repair in this release, and the hold cells stay an open
 item.
+
+15.7 Status
+-----------
+
+No build with all of section 15 has been signed off. The first full build
+of the 800 MHz grade (run F17) had 1,707 hold buffers from the tree and 55
+hold cells from the routed layout, against 9,594 in release 1.1, and 42,760
+placed cells against 50,571, with setup +114.6 ps at SS and hold +10.9 ps at
+FF in both modes. Its netlist was faulty at three registers through the
+chain order, which is fixed and now checked in the flow. The planned size of
+section 10 is corrected once a signed-off build gives the measured figure.

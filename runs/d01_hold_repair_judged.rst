@@ -77,7 +77,16 @@ The routed stages were run on a copy of the release 1.1 routed database
 (800 MHz) with the routed margin raised to 22 ps, to give them work. Mode
 func found 63 endpoints at FF and mode shift 82, the same D endpoints, and
 none at SS or TT. The route ECO stage took the 82 endpoints' delay cells
-and routed the layout again. The result of that probe is in section 5.
+and routed the layout again from its old wires. The router stopped in its
+third iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_recon.hold_magnitude\[26\]$_DFFE_PP_/SI does not have access point
+
+The stage now takes out every wire when it has hold cells, and routes the
+layout afresh from the guides of the incremental global route.
 
 5. Hold cells
 =============

@@ -45,7 +45,20 @@ F14     3a1f931  GDS, 900 MHz, from +34      0      +3.2   0          0     6,14
 F15     7c8f621  GDS, make signoff  +115     0      +8.1   0          0     6,108      50,571
 F16     7c8f621  GDS, make signoff, +34      0      +3.2   0          0     6,146      50,977
                  900 MHz
+D1      5ca7f8f  tree, 800 MHz      \-       \-     \-     \-         \-    \-         \-
+D2      5ca7f8f  global route, both +78, +6  0      \-     0          \-    \-         \-
+D3      5ca7f8f  global route, both +80, +6  0      \-     0          \-    \-         \-
+F17     5a253dd  GDS, make signoff  +115     0      +10.9  0          0     5,545      42,760
+F18     5a253dd  route, 900 MHz,    \-       \-     \-     0          \-    \-         \-
+                 killed for memory
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
+
+Runs D1 to D3 judged the hold repair of release 1.2 up to global routing
+(record D1). Their commit is that of the flow they ran, which was then
+still being written, so D1 and D2 differ from it in margins and sessions
+as the record says. From run F17 on, WNS and hold are sign-off's, one
+corner a session, and area and cells the flow's own count. F17's netlist
+is faulty at three registers (record F17).
 
 2. Sign-off runs
 ================
@@ -127,6 +140,10 @@ S28     7c8f621  full run of ofmt_900 from  PASS, 29 checks, record within 2% of
                  a clean clone (F16)
 S29     7c8f621  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
                  --release, F16             1.1, 900 MHz grade (record F16)
+S30     5a253dd  full run from make         FAIL: equivalence at three registers, and
+                 signoff in a clean clone   power and IR not run since the workload
+                 (F17), stopped after 24    failed on the netlist; slack, exceptions,
+                 checks                     constrained, clocks, LVS pass (record F17)
 ======= ======== ========================== ==========================================
 
 3. Own checks

@@ -23,6 +23,23 @@ F14 (commit 3a1f931), whose final database the release run F16 rebuilt, is
 in `doc/images/layout_900.png`, made the same way, with the same outline,
 floorplan and macro placement.
 
+**Release 1.2 is not yet built.** It is to remove the hold buffers that
+serve no requirement by fixing their causes (specification 15, records C01,
+C02 and D1): hold is repaired one corner at a time, mode func no longer
+times hold at the scan inputs, the chains are stitched in clock tree order,
+the margins follow the measured error of each stage, and the last misses
+are mended on the routed, extracted layout. The flow of commit a8af673
+carries all of it. Its first full build of the 800 MHz grade (run F17, of
+commit 5a253dd) had 1,707 hold buffers from the tree and 55 hold cells on
+the routed layout, against 9,594 in release 1.1, and 42,760 placed cells,
+and passed sign-off's slack, exceptions, constrained and clocks checks. But
+it failed equivalence at three registers, because the new chain order moved
+a port buffer that also drove functional loads. That is fixed and guarded
+by a check in the flow, and no build with the fix has been routed yet. The
+900 MHz build (F18) was stopped by the kernel for memory in its last
+detailed route (`runs/f17_hold_release_attempt.rst`). The layout pictures
+and the tables below are still those of release 1.1.
+
 **Release 1.1 is commit 7c8f621.** It adds the 900 MHz grade and keeps the
 800 MHz grade exactly as release 1.0 built it. `make signoff` and `make
 signoff GRADE=900` ran end to end in two clean clones of that commit, from
@@ -125,13 +142,32 @@ splits such a leaf (records F12 and F14).
 `signoff/pending` is empty for both grades. The following points remain open
 or weak. Those that concern the layout hold for both grades unless noted.
 
+- Release 1.2 (specification 15) has no signed-off build. The flow of
+  commit a8af673 has been run only up to the tree since its fix of the
+  chain order, and F17's figures come from a netlist with that fault
+  (`runs/f17_hold_release_attempt.rst`). `make hold-census` and
+  `scripts/hold_calibration.tcl` measure a build's hold buffers and each
+  stage's hold error against sign-off.
+
 - The hold margin rests on a top whose extraction lies within 10% of the
   block's wire delays beyond the 5% derate, and whose input drivers are no
   stronger than BUFx16f (specification 12, integration notes 6).
-- The flow's placement estimate gives the long wires from the functional
-  input pins up to 14 ps more delay than extraction. The shift stage keeps
-  35 ps on those paths to make up for it, with 165 delay cells; the
-  estimate itself is unchanged (`runs/f08_hold_margin.rst`).
+- The flow's placement estimate gives the wires from the functional input
+  pins more hold delay than extraction (16.8 ps at the 99th percentile of
+  those paths in mode shift, record C02). The shift stage keeps 18.2 ps on
+  them and the routed hold stage mends the rest; the estimate itself is
+  unchanged.
+- With both corners in one session, OpenSTA gives the divided clocks the
+  other corner's delay up to and through the divider (record C02). Hold is
+  therefore repaired one corner at a time, but the setup repair after the
+  tree and after global routing still runs with both corners, so its view
+  of paths to and from clk_h and clk_q is off by up to about 50 ps. Sign-off
+  times one corner at a time and is the only judge of those paths.
+- The hold margins of the stages before routing, and the 13.3 ps of the
+  routed hold stage, rest on one build of each kind (records C02 and F16).
+- The kit's hold cells (HB1xp67 to HB4xp67) were probed but not adopted:
+  the probe's detailed route did not finish, and its pin access report was
+  not seen to fail on a planted fault (specification 15.6).
 - Output arcs of the timing models are scalars at 10 fF, the latest delay in
   the SS model and the earliest in the FF model. The reset pins keep the
   arcs of `write_timing_model`, which the model comparison does not judge.
@@ -150,11 +186,13 @@ or weak. Those that concern the layout hold for both grades unless noted.
   in the 800 MHz grade, and the worst hold +14.1 ps at FF, 4 ps above the
   margin. The timing models and integration figures of this grade have been
   compared with its routed block only (integration notes 10).
-- 900 MHz grade: the clock leaf stage routes the changed nets with a full
-  detailed route of the routed database, which starts from about 170
-  markers that the change does not cause and cleared them in four
-  iterations (19 min) here. A layout on which they do not clear stops the
-  flow, as the stage fails on any marker left (`runs/f14_900_clock_leaf.rst`).
+- The clock leaf split routes the changed nets with a full detailed route
+  of the routed database, which starts from about 170 markers that the
+  change does not cause and cleared them in four iterations (19 min) in run
+  F14. The routed hold stage takes out every wire and routes the layout
+  afresh from its guides, because with the old wires standing the router
+  stopped with DRT-1231 in a probe (record D1). Either stage fails on any
+  marker left.
 - Mutants 12 (scan clock at the clk mux) and 90 (engine flush in the loop
   control) survive. The bench now runs capture mode, but the clk domain
   reaches no pin there, and no specified flush ends before the loop does
@@ -176,10 +214,15 @@ needs and calls it. In a clean clone with an empty HOME it passed in
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
-(scan shift, four-state reset, clock report at SS, TT and FF and path
+(scan shift, the proof that every scan flop takes D in mode func
+(`scripts/scan_select_proof.sh`), four-state reset, clock report at SS, TT
+and FF and path
 groups in both modes, SLVT share, and the comparison of each hand-off
-timing model with the routed block). It takes about 85 minutes on 8 threads
-and is not part of CI. `make handoff` builds the views alone from the final
+timing model with the routed block). It took about 85 minutes on 8 threads
+at release 1.1. The routed hold stage of commit a8af673 adds a second
+detailed route of the whole layout, about 40 minutes in run F17, and the
+machine's memory holds two such routes at once but not two sign-off runs
+beside them. It is not part of CI. `make handoff` builds the views alone from the final
 database, into `build/handoff/`. With `GRADE=900` every one of these
 targets builds and signs off the 900 MHz grade instead, in `build/flow_900/`
 and `build/handoff_900/` with `signoff/ofmt_900.toml`, so the two grades
