@@ -4,7 +4,7 @@
    ===========================================================================
 
 =========================================
-D1 to D3 Hold repair judged at the tree
+D1 to D4 Hold repair judged at the tree
 =========================================
 
 1. Runs
@@ -22,6 +22,8 @@ threads, one build folder for each grade. The runs were not routed.
 - D3 (both grades): a second session at the slow corner after the fast
   one, margins of record C02 (13.4, 13.9, 18.2 and 45.2 ps). The
   flow of commit 5ca7f8f up to global routing.
+- D4 (800 MHz): D3 with the chain order fixed after run F17 (commit
+  a8af673), to global routing.
 
 2. Two corners in one session
 =============================
@@ -64,6 +66,14 @@ Overflow                            0          0          0          0
 Hold, func, FF, one corner          \-         \-         +14.2 ps   +13.4 ps
 Hold, shift, FF, one corner         \-         \-         +13.0 ps   +14.0 ps
 =================================== ========== ========== ========== ==========
+
+D4, with the fixed chain order, inserted 731 and 974 hold buffers in the
+tree and shift stages of the 800 MHz grade, and its global route had no
+overflow and setup +78.1 ps. Its chain order check passed:
+
+.. code-block:: text
+
+   scan order: functional loads of 5001 scan flops unchanged
 
 The shift stage of D3 found 799 endpoints under its 13.9 ps margin in the
 800 MHz grade, with a total deficit of 170 ps, so most lay within a
@@ -120,6 +130,6 @@ of a driver was a dont_touch cell of the shift stage.
 6. Unchecked
 ============
 
-D1 to D3 were not routed. The shift stage's figures rest on the flow's
+D1 to D4 were not routed. The shift stage's figures rest on the flow's
 Liberty with the case on ``scan_en`` lifted, which sign-off's own Liberty
 copy matches (record C02).

@@ -48,12 +48,13 @@ F16     7c8f621  GDS, make signoff, +34      0      +3.2   0          0     6,14
 D1      5ca7f8f  tree, 800 MHz      \-       \-     \-     \-         \-    \-         \-
 D2      5ca7f8f  global route, both +78, +6  0      \-     0          \-    \-         \-
 D3      5ca7f8f  global route, both +80, +6  0      \-     0          \-    \-         \-
+D4      a8af673  global route, 800  +78      0      \-     0          \-    \-         \-
 F17     5a253dd  GDS, make signoff  +115     0      +10.9  0          0     5,545      42,760
 F18     5a253dd  route, 900 MHz,    \-       \-     \-     0          \-    \-         \-
                  killed for memory
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
-Runs D1 to D3 judged the hold repair of release 1.2 up to global routing
+Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
 (record D1). Their commit is that of the flow they ran, which was then
 still being written, so D1 and D2 differ from it in margins and sessions
 as the record says. From run F17 on, WNS and hold are sign-off's, one
