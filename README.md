@@ -210,7 +210,7 @@ placed-database gate, early sign-off of the placed database, and the
 floorplan and scan targets. Coverage and mutants run for the 800 MHz grade
 only, since both grades share RTL and bench. `.ci/run` installs what it
 needs and calls it. In a clean clone with an empty HOME it passed in
-15 min (12 passed, commit 400218d).
+19 min (12 passed, commit a8af673).
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
