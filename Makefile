@@ -88,8 +88,16 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	  flow/scan_order.tcl flow/hold_tree.tcl flow/shift_mode.tcl flow/stage_report.tcl flow/rc.tcl $(wildcard constraints/*.sdc),Clock tree)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/extract.tcl flow/eco.tcl flow/hold_eco.tcl \
-	  flow/route_eco.tcl flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
+	$(call write_stamp,$< flow/route.tcl flow/route_gate.tcl flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl \
+	  $(wildcard constraints/*.sdc),Routing)
+
+$(STAMPS)/route_eco: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call write_stamp,$< flow/extract.tcl flow/eco.tcl flow/route_eco.tcl flow/setup.tcl flow/clocks.tcl \
+	  flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
+
+$(STAMPS)/route_hold: $(RESULTS)/5_5_clock_eco.odb FORCE
+	$(call write_stamp,$< $(RESULTS)/5_5_clock_eco.spef flow/hold_eco.tcl flow/route_eco.tcl flow/setup.tcl \
+	  flow/clocks.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
@@ -137,15 +145,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	@test -s $(SHIFT_MODE_ODB) || { echo "shift mode stage wrote no database"; rm -f $@ $(STAMPS)/cts; exit 1; }
 	mv $(SHIFT_MODE_ODB) $@
 
-# Routing ends with ECOs on the extracted layout, each session on its own:
-# driver swaps for slew (flow/eco.tcl), the split of any clock leaf over the
-# register clock slew limit (flow/route_eco.tcl), then the hold misses of
-# each mode at the fast corner (flow/hold_eco.tcl) and their delay cells
-# (flow/route_eco.tcl again). A leaf split moves register clocks, so the
-# layout is extracted again before the hold sessions read it. Each ECO that
-# changes wires routes the layout again, and a route ECO stage leaves a note
-# in place of a database when it has nothing to do. The last database
-# stands as 5_route.odb.
+# Routing runs in three stages, each restarted only when its own inputs
+# change. The first routes the placed tree database (5_3_fillcell.odb). The
+# second works on the extracted layout, each session on its own: driver swaps
+# for slew (flow/eco.tcl), then the split of any clock leaf over the register
+# clock slew limit (flow/route_eco.tcl), after which the layout is extracted
+# again; it keeps its database and parasitics as 5_5_clock_eco.odb and .spef.
+# The third finds the hold misses of each mode at FF, SS and TT, one corner a
+# session (flow/hold_eco.tcl), and routes their delay cells (flow/route_eco.tcl
+# again); its database stands as 5_route.odb. A route ECO session leaves a
+# note in place of a database when it has nothing to do.
+ROUTED_ODB     := $(RESULTS)/5_3_fillcell.odb
 ECO_ODB        := $(RESULTS)/5_4_eco.odb
 ECO_SPEF       := $(RESULTS)/5_4_eco.spef
 CLOCK_ECO_ODB  := $(RESULTS)/5_5_clock_eco.odb
@@ -154,37 +164,47 @@ HOLD_ECO       := $(RESULTS)/5_6_hold
 HOLD_ECO_ODB   := $(RESULTS)/5_6_hold_eco.odb
 ROUTE_ECO       = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl CLOCK_ECO_LIBS="$(TYPICAL_LIBS)"
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route
-	@rm -f $(ECO_ODB) $(ECO_SPEF) $(CLOCK_ECO_ODB)* $(CLOCK_ECO_SPEF) $(HOLD_ECO)_*.txt $(HOLD_ECO_ODB)*
+# ORFS's do-route also copies its result to 5_route.odb, which is the hold
+# stage's target: it is removed, so that the hold stage always follows.
+$(ROUTED_ODB): $(STAMPS)/route
+	@rm -f $(RESULTS)/5_route.odb
 	$(call run_orfs,do-route,route)
+	@rm -f $(RESULTS)/5_route.odb
+
+$(CLOCK_ECO_ODB): $(STAMPS)/route_eco
+	@rm -f $(ECO_ODB) $(ECO_SPEF) $(CLOCK_ECO_ODB)* $(CLOCK_ECO_SPEF)
 	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	  EXTRACT_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF),route)
-	@test -s $(ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route; exit 1; }
-	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF),route)
-	@test -s $(ECO_ODB) || { echo "ECO stage wrote no database"; rm -f $@ $(STAMPS)/route; exit 1; }
+	  EXTRACT_ODB=$(ROUTED_ODB) ECO_SPEF=$(ECO_SPEF),route_eco)
+	@test -s $(ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route_eco; exit 1; }
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROUTED_ODB=$(ROUTED_ODB) \
+	  ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF),route_eco)
+	@test -s $(ECO_ODB) || { echo "ECO stage wrote no database"; rm -f $(STAMPS)/route_eco; exit 1; }
 	$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_5_clock_eco ECO_ODB=$(ECO_ODB) ECO_SPEF=$(ECO_SPEF) \
-	  ROUTE_ECO_ODB=$(CLOCK_ECO_ODB) HOLD_ECO_LISTS= || { rm -f $(STAMPS)/route; exit 1; }
+	  ROUTE_ECO_ODB=$(CLOCK_ECO_ODB) HOLD_ECO_LISTS= || { rm -f $(CLOCK_ECO_ODB) $(STAMPS)/route_eco; exit 1; }
 	@if [ -s $(CLOCK_ECO_ODB) ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
-	    EXTRACT_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) || { rm -f $(STAMPS)/route; exit 1; }; \
-	  test -s $(CLOCK_ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route; exit 1; }; \
-	elif [ -e $(CLOCK_ECO_ODB).none ]; then ln -sf $(notdir $(ECO_ODB)) $(CLOCK_ECO_ODB); ln -sf $(notdir $(ECO_SPEF)) $(CLOCK_ECO_SPEF); \
-	else echo "clock leaf stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route; exit 1; fi
+	    EXTRACT_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) || { rm -f $@ $(STAMPS)/route_eco; exit 1; }; \
+	  test -s $(CLOCK_ECO_SPEF) || { echo "extraction wrote no parasitics"; rm -f $@ $(STAMPS)/route_eco; exit 1; }; \
+	elif [ -e $(CLOCK_ECO_ODB).none ]; then cp $(ECO_SPEF) $(CLOCK_ECO_SPEF); cp $(ECO_ODB) $(CLOCK_ECO_ODB); \
+	else echo "clock leaf stage wrote neither a database nor its note"; rm -f $(STAMPS)/route_eco; exit 1; fi
+	@rm -f $(ECO_ODB)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_hold
+	@rm -f $(HOLD_ECO)_*.txt $(HOLD_ECO_ODB)*
 	for mode in func shift; do for corner in FF SS TT; do \
 	  sdc=$(CURDIR)/constraints/shift.sdc; [ $$mode = func ] && sdc=$(CURDIR)/$(FUNC_SDC); \
 	  libs="$(FAST_LIBS)"; [ $$corner = SS ] && libs="$(SLOW_LIBS)"; [ $$corner = TT ] && libs="$(TYPICAL_LIBS)"; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_$${mode}_$$corner \
 	    HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_SDC=$$sdc HOLD_ECO_LIBS="$$libs" \
 	    HOLD_ECO_LIST=$(HOLD_ECO)_$${mode}_$$corner.txt ECO_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) \
-	    || { rm -f $(STAMPS)/route; exit 1; }; \
-	  test -e $(HOLD_ECO)_$${mode}_$$corner.txt || { echo "hold stage of $$mode at $$corner wrote no list"; rm -f $(STAMPS)/route; exit 1; }; \
+	    || { rm -f $(STAMPS)/route_hold; exit 1; }; \
+	  test -e $(HOLD_ECO)_$${mode}_$$corner.txt || { echo "hold stage of $$mode at $$corner wrote no list"; rm -f $(STAMPS)/route_hold; exit 1; }; \
 	done; done
 	$(ROUTE_ECO) RUN_LOG_NAME_STEM=5_6_hold_eco ECO_ODB=$(CLOCK_ECO_ODB) ECO_SPEF=$(CLOCK_ECO_SPEF) \
-	  ROUTE_ECO_ODB=$(HOLD_ECO_ODB) HOLD_ECO_LISTS="$(foreach mode,func shift,$(foreach corner,FF SS TT,$(HOLD_ECO)_$(mode)_$(corner).txt))" || { rm -f $(STAMPS)/route; exit 1; }
+	  ROUTE_ECO_ODB=$(HOLD_ECO_ODB) HOLD_ECO_LISTS="$(foreach mode,func shift,$(foreach corner,FF SS TT,$(HOLD_ECO)_$(mode)_$(corner).txt))" || { rm -f $(STAMPS)/route_hold; exit 1; }
 	@if [ -s $(HOLD_ECO_ODB) ]; then mv $(HOLD_ECO_ODB) $@; \
 	elif [ -e $(HOLD_ECO_ODB).none ]; then cp $(CLOCK_ECO_ODB) $@; \
-	else echo "hold ECO stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route; exit 1; fi
-	@rm -f $(ECO_ODB) $(CLOCK_ECO_ODB)
+	else echo "hold ECO stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route_hold; exit 1; fi
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(call run_orfs,do-finish,final)

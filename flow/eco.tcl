@@ -9,8 +9,8 @@
 # new route moved the misses to other nets (64 after one round on run F03's
 # database), so this stage changes no wire. The driver of each net over the
 # limit on the extracted layout takes its SLVT flavour, whose layout
-# differs only in the threshold implants. It reads 5_route.odb and ECO_SPEF
-# and writes ECO_ODB.
+# differs only in the threshold implants. It reads ROUTED_ODB, the detailed
+# route's database, with ECO_SPEF and writes ECO_ODB.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/setup.tcl
@@ -18,7 +18,7 @@ source $::env(FLOW_DIR)/stage_report.tcl
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(ROUTED_ODB)
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
