@@ -823,6 +823,14 @@ Routed layout, both modes       Largest change from a new      3.3 ps     13.3 p
 The macro pins, whose estimate errs by 10 ps at the 95th percentile, are
 left to the routed repair.
 
+In mode shift the routed repair, like the shift stage after the tree, lifts
+the case on ``scan_en`` in its own session. OpenSTA passes no clock edge
+through an ICG whose SE is held at 1, so with the case every register
+behind an engine clock gate would be untimed there, while sign-off times
+them. The first build of the 900 MHz grade with this section's flow missed
+sign-off's margin by 0.46 ps at one of them in mode shift at FF, because the
+routed repair did not see it (record F19).
+
 15.4 Chain order
 ----------------
 

@@ -2,32 +2,32 @@ name,figure,value
 ofmt,bench_cycles,4258
 ofmt,bench_output_samples_per_kcycle,16000
 ofmt,bench_row_latency_qcycles,10
-ofmt,cell_area_um2,6108.33
+ofmt,cell_area_um2,5552.44
 ofmt,core_area_um2,32097.5
 ofmt,die_area_um2,33675.4
-ofmt,excepted_endpoints,160
-ofmt,exceptions,10
-ofmt,hold_slack_ns,0.017432
+ofmt,excepted_endpoints,5161
+ofmt,exceptions,11
+ofmt,hold_slack_ns,0.011773
 ofmt,max_delays_ns,3.25
 ofmt,period_ns,1.25
-ofmt,power_mw,29.1669
-ofmt,setup_slack_ns,0.114523
+ofmt,power_mw,29.0667
+ofmt,setup_slack_ns,0.11905
 ofmt,synth_cells,42267
 ofmt,timed_endpoints,22645
-ofmt,wire_length_um,323485
+ofmt,wire_length_um,331465
 ofmt_900,bench_cycles,4258
 ofmt_900,bench_output_samples_per_kcycle,16000
 ofmt_900,bench_row_latency_qcycles,10
-ofmt_900,cell_area_um2,6146.29
+ofmt_900,cell_area_um2,5509.97
 ofmt_900,core_area_um2,32097.5
 ofmt_900,die_area_um2,33675.4
-ofmt_900,excepted_endpoints,160
-ofmt_900,exceptions,10
-ofmt_900,hold_slack_ns,0.014116
+ofmt_900,excepted_endpoints,5161
+ofmt_900,exceptions,11
+ofmt_900,hold_slack_ns,0.011261
 ofmt_900,max_delays_ns,4.361
 ofmt_900,period_ns,1.111
-ofmt_900,power_mw,31.1024
-ofmt_900,setup_slack_ns,0.033641
+ofmt_900,power_mw,30.9687
+ofmt_900,setup_slack_ns,0.021603
 ofmt_900,synth_cells,42267
 ofmt_900,timed_endpoints,22645
-ofmt_900,wire_length_um,337043
+ofmt_900,wire_length_um,317825
