@@ -18,7 +18,7 @@ tile order, and hands raster lines of 16 samples per beat to the display
 engine.
 
 The block is one flat level named ``ofmt`` in ASAP7, with an 800 MHz main
-clock, about 48,000 placed cells and nine SRAM macros. A 900 MHz speed grade
+clock, about 42,800 placed cells and nine SRAM macros. A 900 MHz speed grade
 of the same design is given in section 14. Its units are listed in
 the following table, in data-flow order from west to east.
 
@@ -313,7 +313,7 @@ domain never stops another domain's clock.
 
 Paths between clk, clk_h and clk_q are synchronous and fully timed as
 single-cycle paths, with no false path, clock group or multicycle path among
-them. Every clk_h edge falls on a clk edge and every clk_q edge on a clk_h
+them, save the hold cut to the scan inputs in mode func (section 15.2). Every clk_h edge falls on a clk edge and every clk_q edge on a clk_h
 edge, and no register pair between two of these clocks launches and captures
 on such a coincident edge. The faster clock changes the signals that it sends
 to the slower one only on its mid edges, which fall between two edges of the
@@ -468,9 +468,29 @@ Clock gates are ICG cells with their test enable tied to ``scan_en``.
 10. Size
 ========
 
-The engine count is set after the first synthesis to the value from 3 to 6
-whose placed cell count comes nearest 48,000. The counts behind the choice
-are recorded in the run records.
+The engine count was set after the first synthesis to the value from 3 to 6
+whose placed cell count came nearest 48,000, which gave four engines (record
+R01). That count included the hold buffers of the first builds. With the
+hold repair of section 15 the placed size is about 42,800 cells in the
+800 MHz grade and 42,300 in the 900 MHz grade, and the engine count stays
+four. The measured composition of the release 1.2 builds is listed in the
+following table (runs F21 and F22).
+
+=================== ========== ========== ===================
+Origin              800 MHz    900 MHz    Area, 800 MHz (um2)
+=================== ========== ========== ===================
+Synthesis           33,171     33,169     3,269.6
+Scan flops          5,001      5,001      1,822.9
+Port buffers        339        339        25.5
+Clock tree          258        255        69.0
+Timing repair       2,141      2,210      228.0
+Hold buffers        1,764      1,238      128.6
+Delay cells         117        53         8.9
+Total               42,791     42,265     5,552.4
+=================== ========== ========== ===================
+
+Delay cells are those on the scan and tester inputs and in the clock paths,
+which are no hold buffers.
 
 11. Floorplan
 =============
@@ -792,6 +812,13 @@ the SE pin of every one of the 5,001 scan flops is 0, and proves from the
 Liberty that the SDFH then stores D. A capture cycle of a scan test runs with
 ``scan_en`` at 0 too, so mode shift's timing of D covers it.
 
+Every path between clk, clk_h and clk_q stays timed for setup, and for hold
+at every pin but SI. The cut is therefore the one exception among the three
+clocks, and it is hold only. The project check ``path_groups`` accepts it
+in mode func when its ends are SI pins of scan flops alone, and fails on any
+other exception among the clocks. It was seen failing on a hold cut that
+also named a D pin and on a setup cut to one SI pin (record F19).
+
 15.3 Margins
 ------------
 
@@ -882,13 +909,15 @@ grade keeps only 6 ps of setup at global routing. The flow therefore keeps
 BUFx2 for hold repair in this release, and the hold cells stay an open
 item.
 
-15.7 Status
------------
+15.7 Outcome
+------------
 
-No build with all of section 15 has been signed off. The first full build
-of the 800 MHz grade (run F17) had 1,707 hold buffers from the tree and 55
-hold cells from the routed layout, against 9,594 in release 1.1, and 42,760
-placed cells against 50,571, with setup +114.6 ps at SS and hold +10.9 ps at
-FF in both modes. Its netlist was faulty at three registers through the
-chain order, which is fixed and now checked in the flow. The planned size of
-section 10 is corrected once a signed-off build gives the measured figure.
+Release 1.2 carries all of this section in both grades (runs F21 and F22,
+record F19). The hold buffers fell from 9,594 to 1,764 in the 800 MHz
+grade and from 9,868 to 1,238 in the 900 MHz grade, and the placed cells
+from 50,571 to 42,791 and from 50,977 to 42,265. In the 800 MHz grade 4,821
+of the 4,993 scan hops now lie within one clock leaf, against 2,519, and 30
+carry a hold buffer. Both grades keep every sign-off target. The worst hold
+is +11.8 ps and +11.3 ps, in mode shift at FF, so the block leaves a top
+1.3 to 1.8 ps above the 10 ps margin, against 4 to 7 ps in release 1.1.
+The planned size of section 10 is corrected to the measured figure.

@@ -274,6 +274,36 @@ proc outside_clocks { objects } {
   return 1
 }
 
+# Mode func cuts hold to the SI pins of the scan flops, whose SE is held at 0
+# there, so SI is never stored (specification 15.2, scan_select_proof). That
+# cut, with no -from, -through or setup part, is the one exception allowed
+# among the clocks. write_sdc may merge untimed ports into its -to list.
+proc scan_input_hold_cut { command ends } {
+  global clocked_ports
+  if { ![regexp {\s-hold(\s|$)} $command] || [regexp {\s-setup(\s|$)} $command] } {
+    return 0
+  }
+  if { [llength [dict get $ends from]] || [llength [dict get $ends through]] } {
+    return 0
+  }
+  set scan_inputs 0
+  foreach object [dict get $ends to] {
+    lassign $object kind name
+    if { $kind eq "ports" && ![dict exists $clocked_ports $name] } {
+      continue
+    }
+    if { $kind ne "pins" || ![string match */SI $name] } {
+      return 0
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 || ![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      return 0
+    }
+    incr scan_inputs
+  }
+  return $scan_inputs
+}
+
 puts ""
 puts "Exceptions in the constraints as read"
 set exceptions 0
@@ -305,7 +335,10 @@ foreach command $commands {
     regexp -- {^-(?:rise_|fall_)?(from|to|through)} $part -> end
     dict lappend ends $end {*}[objects $part]
   }
-  if { [outside_clocks [dict get $ends from]] || [outside_clocks [dict get $ends to]] } {
+  set scan_inputs [expr { $shift || $kind ne "set_false_path" ? 0 : [scan_input_hold_cut $command $ends] }]
+  if { $scan_inputs } {
+    puts "  hold cut to $scan_inputs scan inputs: $summary"
+  } elseif { [outside_clocks [dict get $ends from]] || [outside_clocks [dict get $ends to]] } {
     puts "  outside the clocks: $summary"
   } else {
     fail "[string map {set_ {} _ { }} $kind] between the clocks: $summary"
