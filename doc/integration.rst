@@ -12,13 +12,15 @@ the fetch DMA at its west edge, hands raster lines to the display engine at
 its east edge, and has its control port, clocks, resets and test pins on the
 south edge. It runs from one 800 MHz clock, ``clk``, and makes clk_h and clk_q
 from it on the block. The row buffer macros stand along the north edge, which
-has no pin. The figures below come from run F10, the ``make signoff`` run in a
-clean clone that the run record describes, unless another source is named.
+has no pin. The figures below come from run F21, the release 1.2 build of the
+800 MHz grade that record F19 describes, from the sign-off of its final
+database and from the project's checks on it, unless another source is
+named.
 
 1. Pins
 =======
 
-The abstract of run F10 gives a die of 206.496 x 163.080 um (33,675.4 um2),
+The abstract of run F21 gives a die of 206.496 x 163.080 um (33,675.4 um2),
 with its origin at the lower-left corner. The core is inset by 2.16 um on
 every side. Each signal pin is a 0.024 x 0.084 um rectangle at the die edge,
 on M4 at the west and east edges and on M5 at the south edge. The 394 signal
@@ -65,7 +67,7 @@ the scan pins. The abstract marks ``clk`` and ``scan_clk`` as signal pins
 
 ``clk`` comes from the SoC PLL branch to the south pin. The divider, two flops
 clocked by ``clk``, sits beside the pin and makes clk_h (clk / 2, 400 MHz) and
-clk_q (clk / 4, 200 MHz), each with 50% duty. In run F10, ``clk`` reaches the
+clk_q (clk / 4, 200 MHz), each with 50% duty. In run F21, ``clk`` reaches the
 divider flops 25.0 ps after the pin at SS and 15.0 ps after it at FF. No
 divided clock leaves the block. The fetch DMA, the fabric and the display
 engine divide the same branch in dividers of their own, which the
@@ -73,7 +75,8 @@ engine divide the same branch in dividers of their own, which the
 
 Paths between clk, clk_h and clk_q are synchronous and timed as single-cycle
 paths, with no false path or clock group among them (the block
-specification, section 6.1). The neighbours time their ports against their
+specification, section 6.1). The one exception is hold at the scan inputs in
+mode func (section 8). The neighbours time their ports against their
 own matching latency, so the block's port budgets count from the mean arrival
 of each clock at its port registers (section 4).
 
@@ -112,27 +115,27 @@ Until the first pulse the phase is undefined.
 
 The insertion delays from the clock pin are listed in the following table,
 as the project's clock report measured them on the routed layout and
-parasitics of run F10. Minimum and maximum are taken over the sinks of each
+parasitics of run F21. Minimum and maximum are taken over the sinks of each
 tree, with the nine macro clock pins counted in clk_h. In mode shift
 ``scan_clk`` drives all three trees.
 
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
 ===== ======== ====== ====== ====== ====== ====== ======= =======
-func  clk      350    291.4  327.2  187.2  211.7  35.8    24.5
-func  clk_h    420    292.8  345.6  181.5  220.6  52.9    39.1
-func  clk_q    420    291.5  323.6  184.4  223.2  32.1    38.8
-shift clk      \-     305.2  341.0  193.0  217.6  35.8    24.5
-shift clk_h    \-     323.6  376.5  198.6  237.7  52.9    39.1
-shift clk_q    \-     322.7  354.8  201.1  239.9  32.1    38.8
+func  clk      350    292.3  327.7  185.9  214.1  35.4    28.2
+func  clk_h    420    290.5  344.0  180.8  220.4  53.5    39.6
+func  clk_q    420    288.8  321.1  182.8  222.2  32.2    39.4
+shift clk      \-     305.1  340.5  191.3  219.5  35.4    28.2
+shift clk_h    \-     322.5  376.0  198.5  238.1  53.5    39.6
+shift clk_q    \-     321.6  353.9  200.4  239.7  32.2    39.4
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 
-All values are in ps. The skew limit is 80 ps in every tree. The macro clock
-pins lie 32 to 41 ps ahead of the mean register arrival of clk_h at SS and
-22 to 29 ps ahead at FF, as the clock tree plan intends (the block
-specification, section 12). At TT in mode func the trees reach 249.0 ps
-(clk), 263.0 ps (clk_h) and 256.1 ps (clk_q), with skews of 25.3, 43.0 and
-35.3 ps, and in mode shift 258.1, 286.6 and 279.6 ps. The neighbours' trees
+All values are in ps. The skew limit is 80 ps in every tree. The macro
+clock pins lie 32 to 40 ps ahead of the mean register arrival of clk_h at SS
+and 22 to 28 ps ahead at FF, as the clock tree plan intends (the block
+specification, section 12). At TT in mode func the trees reach 249.9 ps
+(clk), 262.1 ps (clk_h) and 254.4 ps (clk_q), with skews of 25.4, 43.4 and
+35.7 ps, and in mode shift 258.3, 286.5 and 279.2 ps. The neighbours' trees
 must match these latencies within the skew that their port budgets leave.
 
 2.4 Test mode
@@ -215,8 +218,8 @@ tester drives and strobes every functional pin against ``scan_clk`` with the
 2.00 ns budget of the scan ports. The constraints drive every input from a
 BUFx4_ASAP7_75t_R and load every output with 10 fF. In the hand-off
 constraints each port delay names as its reference the clock pin of the
-register nearest its clock's mean arrival. The sign-off of run F10 found the
-port registers within 36.2 ps of that mean.
+register nearest its clock's mean arrival. The sign-off of run F21 found the
+port registers within 34.1 ps of that mean.
 
 5. Hand-off timing models
 =========================
@@ -250,9 +253,9 @@ serves setup and the FF model hold.
 ``make model-check-SS`` and ``make model-check-FF`` put each model into a
 wrapper with the budgets of section 4 and these multicycle paths, and
 compare every port's worst setup and hold slack with the routed block's. On
-run F10's layout all 339 ports with arcs agreed within 2 ps at both corners.
-In this view the budgets count from the clk edge at the block's pin, so the
-hold slack of an input is negative by about the block's insertion delay. The
+run F21's layout all 339 ports with arcs agreed within 2 ps, or erred on the
+pessimistic side, at both corners. In this view the budgets count from the clk edge at the block's pin, so the hold
+slack of an input is negative by about the block's insertion delay. The
 top's own tree, balanced to the insertion delays of section 2.3, supplies
 that latency to the neighbours' registers.
 
@@ -261,10 +264,27 @@ that latency to the neighbours' registers.
 
 The routed block keeps 10 ps of hold slack over the 8 ps hold uncertainty
 in both modes and at every corner (the block specification, section 12), and
-sign-off fails below it. In run F10 the worst hold slack was +18.1 ps in mode
-func and +17.4 ps in mode shift, both at FF. The margin covers flat timing at
-the top, which extracts the block's wires again and drives its ports from
-the top's own cells. A top whose wire delays may differ from the block's
+sign-off fails below it. The worst hold slack of each grade and mode lies at
+FF. It is listed in the following table for release 1.2 (runs F21 and F22)
+and release 1.1 (runs F10 and F14), with the room that release 1.2 leaves
+above the margin.
+
+======== ====== ============ ============ =============
+Grade    Mode   Release 1.1  Release 1.2  Above 10 ps
+======== ====== ============ ============ =============
+800 MHz  func   +18.1 ps     +12.2 ps     2.2 ps
+800 MHz  shift  +17.4 ps     +11.8 ps     1.8 ps
+900 MHz  func   +14.1 ps     +11.7 ps     1.7 ps
+900 MHz  shift  +14.1 ps     +11.3 ps     1.3 ps
+======== ====== ============ ============ =============
+
+Release 1.2 repairs hold to smaller margins and with far fewer buffers (the
+block specification, section 15). The block therefore leaves a top only 1.3
+to 2.2 ps of hold slack above the margin, against 4.1 to 8.1 ps in release
+1.1. At SS the worst hold slack is +27.2 ps in run F21 (mode shift) and
++30.6 ps in run F22 (mode func). The margin covers flat timing at the top,
+which extracts the block's wires again and drives its ports from the top's
+own cells. A top whose wire delays may differ from the block's
 extraction by more than 10% beyond the 5% derate, or that drives the block's
 inputs from cells stronger than BUFx16f, must time hold into the block flat.
 
@@ -291,7 +311,7 @@ M9       1.6        40        chip grid, block supply pins
 
 The supply pins are the vertical M9 straps listed in the following table,
 each 1.600 um wide and running from y 2.151 to 160.929 um, as the abstract
-of run F10 gives them. The VDD and VSS straps stand 20 um apart.
+of run F21 gives them. The VDD and VSS straps stand 20 um apart.
 
 ====== ======= ===================================================
 Net    Straps  Left edge x (um)
@@ -307,14 +327,14 @@ each rail, with the supplies held ideal there. The power comes from the
 testbench's sustained workload at the typical corner (0.70 V), with glitch
 power left out. Each 256x128 macro is taken as active at 1.5 mW and the
 256x32 macro at 0.4 mW, added to what their Liberty views give. The results
-of run F10 are listed in the following table.
+of run F21 are listed in the following table.
 
 =================================== ================== ===========
-Figure                              Run F10            Limit
+Figure                              Run F21            Limit
 =================================== ================== ===========
-Power, sustained workload           29.2 mW            \-
+Power, sustained workload           29.1 mW            \-
 Macros' part of it (estimate)       23.3 mW            \-
-Static IR drop, VDD                 1.64% (11.5 mV)    3%
+Static IR drop, VDD                 1.63% (11.4 mV)    3%
 Static IR drop, VSS                 0.69% (4.8 mV)     3%
 =================================== ================== ===========
 
@@ -351,8 +371,27 @@ libraries, because with both corners loaded every model gets the slow
 corner's clock-to-output delays. ASAP7 has one set of extraction rules, so
 the two SPEF files are the same. The GDS places the nine macros as
 references to cells that it does not define, because the kit's SRAM macros
-are abstracts with no layout. The DRC and LVS of run F10 took them as their
+are abstracts with no layout. The DRC and LVS of run F21 took them as their
 LEF pins. The abstract obstructs every layer from M1 to M9 over the die.
+
+The SDC of mode func does not time hold at the scan input (SI) of any scan
+flop. In mode func ``scan_en`` is held at 0, so every scan flop stores D and
+a value at SI is never stored (the block specification, section 15.2). Setup
+at SI stays timed. In the written files of runs F21 and F22 this cut and the
+hold cut at the ``scan_out`` ports form one command, which begins with the
+following lines.
+
+.. code-block:: tcl
+
+   set_false_path -hold\
+       -to [list [get_ports {scan_out[0]}]\
+
+Its list goes on with the other seven ``scan_out`` ports and the SI pins of
+all 5,001 scan flops, the first of them
+``[get_pins {g_engine[0].u_engine.done$_SDFFE_PP0P_/SI}]``. The SDC of mode
+func therefore serves mode func alone, and a top must not time a capture or
+scan mode with it. The SDC of mode shift times hold at every SI pin and
+serves those modes.
 
 9. Estimates from the SRAM models
 =================================
@@ -366,12 +405,16 @@ an estimate. The following figures rest on these models and are estimates.
 * The setup and hold slack of every path that starts or ends at a macro pin,
   at every corner and in both modes. These are the row buffer writes and
   reads and the context RAM accesses.
-* The macros' 23.3 mW of the 29.2 mW workload power (section 7).
-* The static IR drop of 1.64% on VDD and 0.69% on VSS, which that power
+* The macros' 23.3 mW of the 29.1 mW workload power (section 7).
+* The static IR drop of 1.63% on VDD and 0.69% on VSS, which that power
   feeds.
 
-The worst setup path (+114.5 ps at SS) and the worst hold paths of run F10
-(section 6) touch no macro.
+In run F21 the worst setup path (+119.0 ps at SS) and the worst hold path of
+mode shift (section 6) touch no macro. The worst hold path of mode func at FF
+(+12.2 ps) ends at a data input of a row buffer macro (``wd_in[116]`` of
+``u_rowbuf.u_rowbuf_b1_l2.u_macro``), so that figure is an estimate. In run
+F22 the worst setup path and the worst hold paths of both modes touch no
+macro.
 
 10. The 900 MHz grade
 =====================
@@ -380,39 +423,40 @@ The 900 MHz grade is the same block, with the same pins, budgets in ns,
 resets, power grid, hold margin and multicycle paths, at the clocks of the
 block specification, section 14 (clk 1.111 ns, clk_h 2.222 ns, clk_q
 4.444 ns). ``make handoff GRADE=900`` writes its views into
-``build/handoff_900/`` under the names of section 8. Its insertion delays
+``build/handoff_900/`` under the names of section 8. The grade's figures
+come from run F22, its release 1.2 build, and from the sign-off of that
+build's final database, unless another run is named. Its insertion delays
 are listed in the following table, as the project's clock report measured
-them on the routed layout and parasitics of run F14, in the form of
+them on the routed layout and parasitics of run F22, in the form of
 section 2.3.
 
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
 ===== ======== ====== ====== ====== ====== ====== ======= =======
-func  clk      350    293.1  330.0  185.4  211.5  36.9    26.1
-func  clk_h    420    293.5  350.3  181.4  226.4  56.8    44.9
-func  clk_q    420    282.3  323.4  178.0  224.5  41.2    46.5
-shift clk      \-     308.8  345.6  192.1  218.2  36.9    26.1
-shift clk_h    \-     299.4  356.2  184.0  228.9  56.8    44.9
-shift clk_q    \-     317.2  358.4  196.4  242.9  41.2    46.5
+func  clk      350    294.7  331.5  186.0  213.6  36.9    27.7
+func  clk_h    420    294.2  351.2  182.2  226.4  57.0    44.2
+func  clk_q    420    283.2  324.4  178.7  225.4  41.2    46.7
+shift clk      \-     308.1  345.0  191.7  219.4  36.9    27.7
+shift clk_h    \-     296.7  353.7  183.3  227.5  57.0    44.2
+shift clk_q    \-     315.3  356.5  196.0  242.7  41.2    46.7
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 
-At TT in mode func the trees reach 252.0 ps (clk), 268.0 ps (clk_h) and
-256.7 ps (clk_q). The macro clock pins lie 30 to 42 ps ahead of the mean
-register arrival of clk_h at SS and 23 to 34 ps ahead at FF. The block's
-worst hold slack in this grade is +14.1 ps at FF in both modes, 4 ps above
-the margin of section 6, so the grade leaves the top less room than the
-800 MHz grade's +17.4 ps. Both timing models of the grade agreed with its
-routed block within 2 ps at all 339 ports (run F14).
+At TT in mode func the trees reach 251.9 ps (clk), 268.9 ps (clk_h) and
+257.5 ps (clk_q), and the macro clock pins lie 34 to 42 ps ahead of the mean
+register arrival of clk_h at SS and 23 to 30 ps ahead at FF. The worst hold
+slack of run F22, in mode shift at FF, lies 1.3 ps above the margin
+(section 6), which is 0.5 ps less than in the 800 MHz grade. Both timing
+models of the grade agreed with its routed block within 2 ps, or erred on
+the pessimistic side, at all 339 ports.
 
 11. Open items
 ==============
 
 The following points concern integration and are open.
 
-* The views with the arcs of section 5 come from release 1.0 (run F11), whose
-  final database equals run F10's, and those of the 900 MHz grade from
-  release 1.1 (run F16). They have been compared with the routed block
-  only, by the model check of section 5.
+* The views with the arcs of section 5 come from release 1.2, run F21 for
+  the 800 MHz grade and run F22 for the 900 MHz grade. They have been
+  compared with the routed block only, by the model check of section 5.
 * The hand-off views have not been read at a top, and no flat timing of the
   block within a top has been run. The hold margin of section 6 rests on the
   sensitivities measured on the block alone, on the layout of run F07.

@@ -52,6 +52,13 @@ D4      a8af673  global route, 800  +78      0      \-     0          \-    \-  
 F17     5a253dd  GDS, make signoff  +115     0      +10.9  0          0     5,545      42,760
 F18     5a253dd  route, 900 MHz,    \-       \-     \-     0          \-    \-         \-
                  killed for memory
+F19     cc0594b  GDS, make signoff  +118     0      +11.5  0          0     5,552      42,790
+F20     cc0594b  GDS, make signoff, +26      0      +9.5   0          0     5,509      42,258
+                 900 MHz
+F21     4a2c82f  GDS, from F19's    +119     0      +11.8  0          0     5,552      42,791
+                 hold stage
+F22     4a2c82f  GDS, 900 MHz, from +22      0      +11.3  0          0     5,510      42,265
+                 F20's hold stage
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -59,7 +66,8 @@ Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
 still being written, so D1 and D2 differ from it in margins and sessions
 as the record says. From run F17 on, WNS and hold are sign-off's, one
 corner a session, and area and cells the flow's own count. F17's netlist
-is faulty at three registers (record F17).
+is faulty at three registers (record F17). F21 and F22 are release 1.2
+(record F19).
 
 2. Sign-off runs
 ================
@@ -145,6 +153,30 @@ S30     5a253dd  full run from make         FAIL: equivalence at three registers
                  signoff in a clean clone   power and IR not run since the workload
                  (F17), stopped after 24    failed on the netlist; slack, exceptions,
                  checks                     constrained, clocks, LVS pass (record F17)
+S31     cc0594b  full run from make         FAIL only on the record, cell area 9% under
+                 signoff in a clean clone   runs/signoff.csv; path_groups failed in
+                 (F19)                      mode func on the SI hold cut (record F19)
+S32     cc0594b  full run of ofmt_900 from  FAIL: goal hold_slack_ns, +9.5 ps in mode
+                 make signoff GRADE=900     shift at FF against 10 ps, and the record
+                 (F20)                      (record F19)
+S33     4a2c82f  make signoff-checks on     killed by the kernel for memory beside
+                 F22                        two record runs (record F19)
+S34     4a2c82f  make signoff-checks on     stopped by hand, to leave the memory to
+                 F21                        the record runs (record F19)
+S35     4a2c82f  full run with --record,    PASS, 28 checks, runs/signoff.csv rows of
+                 F21                        ofmt written (record F19)
+S36     4a2c82f  full run of ofmt_900 with  PASS, 28 checks, runs/signoff.csv rows of
+                 --record, F22              ofmt_900 written (record F19)
+S37     5cc372a  full run with --release,   PASS, 29 checks, nothing pending; release
+                 F21                        1.2, 800 MHz grade (record F19)
+S38     5cc372a  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
+                 --release, F22             1.2, 900 MHz grade (record F19)
+S39     ae27615  make signoff-checks on     PASS, 29 checks, record within 2% of
+                 F21                        runs/signoff.csv, and 17 of 17 project
+                                            checks (record F19)
+S40     ae27615  make signoff-checks on     PASS, 29 checks, record within 2% of
+                 F22                        runs/signoff.csv, and 17 of 17 project
+                                            checks (record F19)
 ======= ======== ========================== ==========================================
 
 3. Own checks
@@ -162,6 +194,11 @@ period was set back to 1.25 ns, and for a grade that ``constraints/grade.sdc``
 does not list. The model check's model side failed with ``GRADE`` unset. On
 run F14 every script of the project passed for the 900 MHz grade
 (record F14).
+
+The path groups check accepts the hold cut to the SI pins in mode func
+from commit ae27615 on. On run F21's database it passed with the 5,001 SI
+pins, and it failed on a hold cut that also named a D pin and on a setup
+cut to one SI pin (record F19).
 
 The four-state simulation (``scripts/sim_fourstate.sh``) passed at commit
 3f42b58, with every control output known in the 200 clk cycles after reset.

@@ -13,32 +13,42 @@ and signed off beside it (specification 14).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F10 (commit 6ab7ba7), whose
-final database equals that of the release run F11 bit for bit: the row
-buffer row flush with the north edge in facing pairs, the context RAM at the
-west edge, the logic in the south band, and the signal wiring on M3 to M7.
-It was made with `IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by
-`flow/image.tcl` from the final database. The routed 900 MHz grade of run
-F14 (commit 3a1f931), whose final database the release run F16 rebuilt, is
-in `doc/images/layout_900.png`, made the same way, with the same outline,
-floorplan and macro placement.
+The picture shows the routed design of run F21 (release 1.2, flow of
+commit 4a2c82f): the row buffer row flush with the north edge in facing
+pairs, the context RAM at the west edge, the logic in the south band, and
+the signal wiring on M3 to M7. It was made with `IMAGE_STYLE=routed
+IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the final database. The
+routed 900 MHz grade of run F22 is in `doc/images/layout_900.png`, made the
+same way, with the same outline, floorplan and macro placement.
 
-**Release 1.2 is not yet built.** It is to remove the hold buffers that
-serve no requirement by fixing their causes (specification 15, records C01,
-C02 and D1): hold is repaired one corner at a time, mode func no longer
+**Release 1.2 is commit ae27615.** It removes the hold buffers that served
+no requirement by fixing their causes (specification 15, records C01, C02,
+D1 and F19). Hold is repaired one corner at a time, mode func no longer
 times hold at the scan inputs, the chains are stitched in clock tree order,
 the margins follow the measured error of each stage, and the last misses
-are mended on the routed, extracted layout. The flow of commit a8af673
-carries all of it. Its first full build of the 800 MHz grade (run F17, of
-commit 5a253dd) had 1,707 hold buffers from the tree and 55 hold cells on
-the routed layout, against 9,594 in release 1.1, and 42,760 placed cells,
-and passed sign-off's slack, exceptions, constrained and clocks checks. But
-it failed equivalence at three registers, because the new chain order moved
-a port buffer that also drove functional loads. That is fixed and guarded
-by a check in the flow, and no build with the fix has been routed yet. The
-900 MHz build (F18) was stopped by the kernel for memory in its last
-detailed route (`runs/f17_hold_release_attempt.rst`). The layout pictures
-and the tables below are still those of release 1.1.
+are mended on the routed, extracted layout. The hold buffers fell from
+9,594 to 1,764 in the 800 MHz grade and from 9,868 to 1,238 in the 900 MHz
+grade, and the placed cells from 50,571 to 42,791 and from 50,977 to
+42,265, with every target of both grades still met.
+
+Both grades were built by `make signoff` in clean clones of commit cc0594b
+(runs F19 and F20, 2 h 14 min to GDS side by side on 8 threads each). The
+900 MHz grade missed the hold goal there by 0.46 ps, at a register behind an
+engine clock gate that the routed hold stage did not time in mode shift.
+Commit 4a2c82f fixed that stage and split routing into three restartable
+stages, and both build folders were continued from the hold stage (runs F21
+and F22). `signoff run --record` (runs S35 and S36) and `signoff run
+--release` at commit 5cc372a (runs S37 and S38) gave SIGNOFF PASS with
+nothing pending on both builds. At the release commit, which changes only
+the project's `path_groups` check after 5cc372a, `make signoff-checks` gave
+SIGNOFF PASS with 29 checks and passed all 17 checks of the project in both
+grades (runs S39 and S40). `make signoff` from an empty build folder has
+not been run at the release commit: the two builds' stages up to the
+detailed route come from commit cc0594b, whose flow is the same up to there
+(`runs/f19_release_1_2.rst`).
+CI passed in a clean clone of the release commit with an empty HOME
+(12 passed, 25 min, beside the sign-off runs). Later commits change records
+and documents only.
 
 **Release 1.1 is commit 7c8f621.** It adds the 900 MHz grade and keeps the
 800 MHz grade exactly as release 1.0 built it. `make signoff` and `make
@@ -66,89 +76,105 @@ frozen at commit 14080cb (`runs/index.rst`, section 4).
 ## Targets and results, 800 MHz grade
 
 The targets of the specification and the measured figures are listed below.
-Each figure names its run (records in `runs/`). F10 is the `make signoff`
-of commit 6ab7ba7 in a clean clone, whose final database, netlist and
-parasitics the release run F11 rebuilt unchanged, so every F10 figure is
-also F11's. S15 is the sign-off function run with the capture-mode bench
-phase, and the CI run is that of commit 6ab7ba7 in a clean clone.
+Each figure names its run (records in `runs/`). F21 is the release 1.2
+build of this grade (record F19), S35 the sign-off run with `--record` on
+it and S39 the `make signoff-checks` at the release commit on the same
+build. S15 is the sign-off function run with the capture-mode bench phase,
+whose RTL and bench are unchanged since, and the CI run is that of commit
+6ab7ba7, whose floorplan is unchanged since.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | F10 | met |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | F10 | met |
-| Setup, 5% OCV, both modes | >= 0 | +114.5 ps (func, SS) | F10 | met |
-| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +18.1 ps, shift +17.4 ps (FF); +48.3 ps at SS | F10 | met |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +114.5 ps at SS | F10 | met |
-| clk insertion delay | <= 350 ps | 327.2 ps at SS, 211.7 ps at FF | F10 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 345.6 ps, clk_q 323.6 ps at SS | F10 | met |
-| Skew within a domain, macros counted | <= 80 ps | 52.9 ps at SS, 39.1 ps at FF (clk_h, macro pins 20 to 40 ps early) | F10 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -48.9 to +49.2 ps at SS | F10 | met |
-| Signal slew | <= 0.32 ns | no pin over; the ECO stage swapped the drivers of 5 pins | F10 | met |
-| SLVT share of cells | <= 32% | 9.49% | F10 | met |
-| Static IR drop per rail | <= 3% | 1.64%, feed points on M9 at 40 um | F10 | met |
-| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | F10 | met |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S35 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S35 | met |
+| Setup, 5% OCV, both modes | >= 0 | +119.0 ps (func, SS) | S35 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +12.2 ps, shift +11.8 ps (FF); +27.2 ps at SS | S35 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +119.0 ps at SS; hold cut only at the SI pins in mode func (specification 15.2) | S39 | met |
+| clk insertion delay | <= 350 ps | 327.7 ps at SS, 214.1 ps at FF | S39 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 344.0 ps, clk_q 321.1 ps at SS | S39 | met |
+| Skew within a domain, macros counted | <= 80 ps | 53.5 ps at SS, 39.6 ps at FF (clk_h, macro pins 32 to 40 ps early at SS) | S39 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -49.9 to +47.0 ps at SS, -32.9 to +40.6 ps at FF | S39 | met |
+| Register clock slew at TT | <= 60 ps | 46.4 ps | S35 | met |
+| Signal slew | <= 0.32 ns | no pin over | S35 | met |
+| SLVT share of cells | <= 32% | 11.24% | S39 | met |
+| Static IR drop per rail | <= 3% | 1.63% VDD, feed points on M9 at 40 um | S35 | met |
+| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | S35 | met |
 | Starting utilization | 53% | 52.90% (53.39% with taps) | CI, 6ab7ba7 | met |
 | Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 6ab7ba7 | met |
-| Placed cells | about 48,000 | 50,571, ENGINES = 4; 3,042 more than F07, nearly all hold and delay cells | F10 | met |
-| DRC, LVS | clean | both pass | F10 | met |
-| Gate-level simulation, equivalence, crossings | pass | all pass | F10 | met |
-| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | F10, S15 | met |
-| Power in the sustained workload | reported | 29.2 mW | F10 | - |
+| Placed cells | about 42,800 (specification 10, corrected from 48,000) | 42,791, ENGINES = 4, of them 1,764 hold buffers (9,594 in release 1.1) | F21 | met |
+| Hold buffers | at most half of release 1.1's 9,594 | 1,764 (128.6 um2), 18% | F21 | met |
+| DRC, LVS | clean | both pass | S35 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | S35 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S15, S35 | met |
+| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | S39 | met |
+| Power in the sustained workload | reported | 29.1 mW (29.2 mW in release 1.1) | S35 | - |
 
-Run F13 rebuilt this grade after the clock periods moved into
-`constraints/grade.sdc`, and F15 at release 1.1. Both gave the final
-database of F10 bit for bit (SHA-1 45bad627), so the figures above hold
-unchanged.
+Release 1.1's figures of this grade are those of run F10, whose final
+database runs F11, F13 and F15 rebuilt bit for bit (SHA-1 45bad627). The
+before-and-after table of both grades, with hold slack at every mode and
+corner and the power groups, is in `runs/f19_release_1_2.rst`.
 
 ## Targets and results, 900 MHz grade
 
 The grade's limits are those of the 800 MHz grade at clock periods of
 1.111, 2.222 and 4.444 ns, with setup uncertainty of 34, 67 and 134 ps
-(`signoff/ofmt_900.limits.toml`). F14 is the grade's build with the clock
-leaf stage, whose final database the release run F16 rebuilt; S24 is the
-sign-off run with `--record` on it. Setup is at SS with the 5% OCV derate.
+(`signoff/ofmt_900.limits.toml`). F22 is the grade's release 1.2 build,
+S36 the sign-off run with `--record` on it and S40 the `make
+signoff-checks` at the release commit on the same build. Setup is at SS
+with the 5% OCV derate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S24 | met |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | S24 | met |
-| Setup, 5% OCV, both modes | >= 0 | +33.6 ps (func, clk to clk, SS) | F14, S24 | met |
-| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func and shift +14.1 ps (FF); +41.6 ps at SS | F14, S24 | met |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +33.6 ps at SS | F14 | met |
-| clk insertion delay | <= 350 ps | 330.0 ps at SS, 211.5 ps at FF, 252.0 ps at TT | F14 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 350.3 ps, clk_q 323.4 ps at SS | F14 | met |
-| Skew within a domain, macros counted | <= 80 ps | 56.8 ps at SS, 44.9 ps at FF (clk_h, macro pins 30 to 42 ps early at SS) | F14 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -60.6 to +57.2 ps at SS, -40.1 to +43.0 ps at FF | F14 | met |
-| Register clock slew at TT | <= 60 ps | 46.5 ps (69.1 ps before the clock leaf stage, F12) | F14, S24 | met |
-| Signal slew | <= 0.32 ns | no pin over | S24 | met |
-| SLVT share of cells | <= 32% | 9.40% | F14 | met |
-| Static IR drop per rail | <= 3% | 1.79% VDD, 0.78% VSS | S24 | met |
-| Outline | die area <= 33,700 um2 | 33,675.4 um2, the 800 MHz grade's | S24 | met |
-| Placed cells | <= 96,000 (planned 48,000) | 50,977 | F14 | met |
-| DRC, LVS, gate-level simulation, equivalence, crossings | pass | all pass | S24 | met |
-| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S24 | met |
-| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | F14 | met |
-| Power in the sustained workload | reported | 31.1 mW | S24 | - |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S36 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S36 | met |
+| Setup, 5% OCV, both modes | >= 0 | +21.6 ps (func, SS) | S36 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +11.7 ps, shift +11.3 ps (FF); +30.6 ps at SS | S36 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +21.6 ps at SS; hold cut only at the SI pins in mode func | S40 | met |
+| clk insertion delay | <= 350 ps | 331.5 ps at SS, 213.6 ps at FF, 251.9 ps at TT | S40 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 351.2 ps, clk_q 324.4 ps at SS | S40 | met |
+| Skew within a domain, macros counted | <= 80 ps | 57.0 ps at SS (clk_h, macro pins 34 to 42 ps early), 46.7 ps at FF (clk_q) | S40 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -59.5 to +53.2 ps at SS, -38.8 to +42.7 ps at FF | S40 | met |
+| Register clock slew at TT | <= 60 ps | 47.5 ps | S36 | met |
+| Signal slew | <= 0.32 ns | no pin over | S36 | met |
+| SLVT share of cells | <= 32% | 11.33% | S40 | met |
+| Static IR drop per rail | <= 3% | 1.77% VDD | S36 | met |
+| Outline | die area <= 33,700 um2 | 33,675.4 um2, the 800 MHz grade's | S36 | met |
+| Placed cells | <= 96,000 (planned about 42,300 in this grade) | 42,265, of them 1,238 hold buffers (9,868 in release 1.1) | F22 | met |
+| Hold buffers | at most half of release 1.1's 9,868 | 1,238 (90.2 um2), 13% | F22 | met |
+| DRC, LVS, gate-level simulation, equivalence, crossings | pass | all pass | S36 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S36 | met |
+| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | S40 | met |
+| Power in the sustained workload | reported | 31.0 mW (31.1 mW in release 1.1) | S36 | - |
 
-The grade needed no change of RTL. Synthesis at 1,111 ps gave the 800 MHz
+The grade needed no change of RTL. Synthesis at 1,111 ps gives the 800 MHz
 grade's netlist bit for bit, and the worst paths, the bit-plane loops of
-the decode engines, closed by repair after the clock tree with the SLVT
-share unchanged. The one miss of the first build was a clock leaf whose far
-registers slewed 69 ps at TT on the routed wires; the routing stage now
-splits such a leaf (records F12 and F14).
+the decode engines, close by repair after the clock tree. The first build
+of release 1.1 missed the register clock slew at one clock leaf, which the
+routing stage now splits when needed (records F12 and F14). In release 1.2
+no leaf needed it.
 
 ## Open items
 
 `signoff/pending` is empty for both grades. The following points remain open
 or weak. Those that concern the layout hold for both grades unless noted.
 
-- Release 1.2 (specification 15) has no signed-off build. The flow of
-  commit a8af673 has been run only up to the tree since its fix of the
-  chain order, and F17's figures come from a netlist with that fault
-  (`runs/f17_hold_release_attempt.rst`). `make hold-census` and
-  `scripts/hold_calibration.tcl` measure a build's hold buffers and each
-  stage's hold error against sign-off.
-
+- Release 1.2 was not built by `make signoff` from an empty build folder
+  at its commit. Its builds ran the flow of commit cc0594b to the detailed
+  route and that of commit 4a2c82f from the routed hold stage on, after the
+  route stage's stamp was renewed by hand for the split (record F19).
+- The block now keeps 1.3 ps (900 MHz) and 1.8 ps (800 MHz) of hold slack
+  above sign-off's 10 ps margin, in mode shift at FF, against 4.1 and
+  7.4 ps in release 1.1. The routed hold stage's fresh detailed route cost
+  the worst endpoint at least 2.0 ps of the 3.3 ps that its margin allows.
+- Mode func cuts hold to the 5,001 SI pins (specification 15.2). The
+  requirement of no false path among clk, clk_h and clk_q does not name this
+  case: the cut is hold only, removes no path that stores data, rests on the
+  proof `scan_select_proof`, and `path_groups` accepts it and no other
+  exception among the clocks.
+- `make hold-census` and `scripts/hold_calibration.tcl` measure a build's
+  hold buffers and each stage's hold error against sign-off. The census's
+  slack of a scan hop without its buffers leaves out the wire that would
+  replace them, so it reads high.
 - The hold margin rests on a top whose extraction lies within 10% of the
   block's wire delays beyond the 5% derate, and whose input drivers are no
   stronger than BUFx16f (specification 12, integration notes 6).
@@ -182,10 +208,10 @@ or weak. Those that concern the layout hold for both grades unless noted.
   so the clk and clk_h domains stay flushed and only the control port works
   (specification 7.5). A functional test at scan_clk cannot exercise the
   datapath.
-- 900 MHz grade: the worst setup slack is +33.6 ps at SS, against +114.5 ps
-  in the 800 MHz grade, and the worst hold +14.1 ps at FF, 4 ps above the
-  margin. The timing models and integration figures of this grade have been
-  compared with its routed block only (integration notes 10).
+- 900 MHz grade: the worst setup slack is +21.6 ps at SS, against +119.0 ps
+  in the 800 MHz grade (+33.6 ps in release 1.1). The timing models and
+  integration figures of this grade have been compared with its routed
+  block only (integration notes 10).
 - The clock leaf split routes the changed nets with a full detailed route
   of the routed database, which starts from about 170 markers that the
   change does not cause and cleared them in four iterations (19 min) in run
@@ -218,11 +244,12 @@ hand-off views, and runs the full sign-off with the project's own scripts
 (`scripts/scan_select_proof.sh`), four-state reset, clock report at SS, TT
 and FF and path
 groups in both modes, SLVT share, and the comparison of each hand-off
-timing model with the routed block). It took about 85 minutes on 8 threads
-at release 1.1. The routed hold stage of commit a8af673 adds a second
-detailed route of the whole layout, about 40 minutes in run F17, and the
-machine's memory holds two such routes at once but not two sign-off runs
-beside them. It is not part of CI. `make handoff` builds the views alone from the final
+timing model with the routed block). The flow reached GDS in 2 h 14 min
+on 8 threads for each grade side by side (runs F19 and F20), of which the
+routed hold stage's second detailed route of the whole layout takes about
+45 minutes, and sign-off and the scripts take about 40 minutes more. The
+machine's memory (47 GB) holds two detailed routes or two sign-off runs at
+once, but not four sign-off runs. It is not part of CI. `make handoff` builds the views alone from the final
 database, into `build/handoff/`. With `GRADE=900` every one of these
 targets builds and signs off the 900 MHz grade instead, in `build/flow_900/`
 and `build/handoff_900/` with `signoff/ofmt_900.toml`, so the two grades
