@@ -208,6 +208,9 @@ checks passed in each grade:
    F22: signoff: PASS slvt_share: slvt_share: PASS, SLVT 11.33% against 32%
    F22: signoff-checks: PASS (17 passed)
 
+``signoff run --release`` at commit ae27615 gave SIGNOFF PASS with 29
+checks and nothing pending on both builds again (runs S41 and S42).
+
 CI passed in clean clones with an empty HOME at commits 5cc372a and ae27615
 (12 passed, 0 failed, 1,515 s and 1,491 s, beside the sign-off runs). The
 consoles are in ``runs/f21/`` and ``runs/f22/``, where
@@ -220,9 +223,7 @@ No ``make signoff`` from an empty build folder has run at the release
 commit. The stages up to the detailed route of F21 and F22 come from commit
 cc0594b, whose flow equals the release's up to there, and the later stages
 from commit 4a2c82f, whose flow equals the release's. The route stage's
-stamp was renewed by hand for the split (section 1). Commit ae27615 changes
-only the project's ``path_groups`` check, which sign-off does not read, so
-the ``--release`` runs of commit 5cc372a stand for it.
+stamp was renewed by hand for the split (section 1).
 
 The worst hold lies 1.3 ps over sign-off's margin in the 900 MHz grade and
 1.8 ps in the 800 MHz grade. The routed hold stage leaves every endpoint at

@@ -177,6 +177,10 @@ S39     ae27615  make signoff-checks on     PASS, 29 checks, record within 2% of
 S40     ae27615  make signoff-checks on     PASS, 29 checks, record within 2% of
                  F22                        runs/signoff.csv, and 17 of 17 project
                                             checks (record F19)
+S41     ae27615  full run with --release,   PASS, 29 checks, nothing pending; release
+                 F21                        1.2, 800 MHz grade (record F19)
+S42     ae27615  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
+                 --release, F22             1.2, 900 MHz grade (record F19)
 ======= ======== ========================== ==========================================
 
 3. Own checks

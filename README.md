@@ -42,7 +42,8 @@ and F22). `signoff run --record` (runs S35 and S36) and `signoff run
 nothing pending on both builds. At the release commit, which changes only
 the project's `path_groups` check after 5cc372a, `make signoff-checks` gave
 SIGNOFF PASS with 29 checks and passed all 17 checks of the project in both
-grades (runs S39 and S40). `make signoff` from an empty build folder has
+grades (runs S39 and S40), and `signoff run --release` gave SIGNOFF PASS
+with 29 checks again (runs S41 and S42). `make signoff` from an empty build folder has
 not been run at the release commit: the two builds' stages up to the
 detailed route come from commit cc0594b, whose flow is the same up to there
 (`runs/f19_release_1_2.rst`).
