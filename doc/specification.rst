@@ -913,7 +913,9 @@ item.
 ------------
 
 Release 1.2 carries all of this section in both grades (runs F21 and F22,
-record F19). The hold buffers fell from 9,594 to 1,764 in the 800 MHz
+record F19). Built again by ``make signoff`` from empty build folders at
+the release commit (runs F23 and F24, record F23), it gave the same
+figures. The hold buffers fell from 9,594 to 1,764 in the 800 MHz
 grade and from 9,868 to 1,238 in the 900 MHz grade, and the placed cells
 from 50,571 to 42,791 and from 50,977 to 42,265. In the 800 MHz grade 4,821
 of the 4,993 scan hops now lie within one clock leaf, against 2,519, and 30

@@ -219,8 +219,10 @@ consoles are in ``runs/f21/`` and ``runs/f22/``, where
 6. Unchecked
 ============
 
-No ``make signoff`` from an empty build folder has run at the release
-commit. The stages up to the detailed route of F21 and F22 come from commit
+When this record was written, no ``make signoff`` from an empty build
+folder had run at the release commit. Runs F23 and F24 later did so in
+both grades, with SIGNOFF PASS, all project checks passing and the same
+figures as F21 and F22 (record F23). The stages up to the detailed route of F21 and F22 come from commit
 cc0594b, whose flow equals the release's up to there, and the later stages
 from commit 4a2c82f, whose flow equals the release's. The route stage's
 stamp was renewed by hand for the split (section 1).

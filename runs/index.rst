@@ -59,6 +59,9 @@ F21     4a2c82f  GDS, from F19's    +119     0      +11.8  0          0     5,55
                  hold stage
 F22     4a2c82f  GDS, 900 MHz, from +22      0      +11.3  0          0     5,510      42,265
                  F20's hold stage
+F23     ae27615  GDS, make signoff  +119     0      +11.8  0          0     5,552      42,791
+F24     ae27615  GDS, make signoff, +22      0      +11.3  0          0     5,510      42,265
+                 900 MHz
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -67,7 +70,8 @@ still being written, so D1 and D2 differ from it in margins and sessions
 as the record says. From run F17 on, WNS and hold are sign-off's, one
 corner a session, and area and cells the flow's own count. F17's netlist
 is faulty at three registers (record F17). F21 and F22 are release 1.2
-(record F19).
+(record F19). F23 and F24 built it again from empty build folders at the
+release commit and gave the same figures (record F23).
 
 2. Sign-off runs
 ================
@@ -181,6 +185,16 @@ S41     ae27615  full run with --release,   PASS, 29 checks, nothing pending; re
                  F21                        1.2, 800 MHz grade (record F19)
 S42     ae27615  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
                  --release, F22             1.2, 900 MHz grade (record F19)
+S43     ae27615  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv, and 17 of 17 project
+                 (F23)                      checks (record F23)
+S44     ae27615  full run of ofmt_900 from  PASS, 29 checks, record within 2% of
+                 make signoff GRADE=900 in  runs/signoff.csv, and 17 of 17 project
+                 a clean clone (F24)        checks (record F23)
+S45     ae27615  full run with --release,   PASS, 29 checks, nothing pending; release
+                 F23                        1.2, 800 MHz grade (record F23)
+S46     ae27615  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
+                 --release, F24             1.2, 900 MHz grade (record F23)
 ======= ======== ========================== ==========================================
 
 3. Own checks

@@ -31,25 +31,29 @@ are mended on the routed, extracted layout. The hold buffers fell from
 grade, and the placed cells from 50,571 to 42,791 and from 50,977 to
 42,265, with every target of both grades still met.
 
-Both grades were built by `make signoff` in clean clones of commit cc0594b
-(runs F19 and F20, 2 h 14 min to GDS side by side on 8 threads each). The
-900 MHz grade missed the hold goal there by 0.46 ps, at a register behind an
-engine clock gate that the routed hold stage did not time in mode shift.
-Commit 4a2c82f fixed that stage and split routing into three restartable
-stages, and both build folders were continued from the hold stage (runs F21
-and F22). `signoff run --record` (runs S35 and S36) and `signoff run
---release` at commit 5cc372a (runs S37 and S38) gave SIGNOFF PASS with
-nothing pending on both builds. At the release commit, which changes only
-the project's `path_groups` check after 5cc372a, `make signoff-checks` gave
-SIGNOFF PASS with 29 checks and passed all 17 checks of the project in both
-grades (runs S39 and S40), and `signoff run --release` gave SIGNOFF PASS
-with 29 checks again (runs S41 and S42). `make signoff` from an empty build folder has
-not been run at the release commit: the two builds' stages up to the
-detailed route come from commit cc0594b, whose flow is the same up to there
-(`runs/f19_release_1_2.rst`).
+`make signoff NUM_CORES=8` and `make signoff GRADE=900 NUM_CORES=8` ran
+end to end in two clean clones of the release commit, from empty build
+folders, side by side (runs F23 and F24: 2 h 29 min and 2 h 27 min to GDS,
+3 h 06 min and 3 h 04 min in all). Both gave SIGNOFF PASS with 29 checks in
+modes func and shift at SS, TT and FF, the 10 ps hold margin and the record
+included, and all 17 checks of the project passed in both grades (runs S43
+and S44). `signoff run --release` then gave SIGNOFF PASS with 29 checks
+and nothing pending on both builds (runs S45 and S46). The flow repeats
+exactly at a fixed thread count: every figure of their sign-off reports
+and every report of the flow equals that of runs F21 and F22
+(`runs/f23_release_1_2_clean.rst`).
+
+Those earlier builds came first: the clean builds of commit cc0594b (runs
+F19 and F20) missed the hold goal in the 900 MHz grade by 0.46 ps, at a
+register behind an engine clock gate that the routed hold stage did not
+time in mode shift. Commit 4a2c82f fixed that stage and split routing into
+three restartable stages, and both build folders were continued from the
+hold stage (runs F21 and F22, `runs/f19_release_1_2.rst`), where `signoff
+run --record`, `make signoff-checks` and `signoff run --release` passed
+(runs S35 to S42).
 CI passed in a clean clone of the release commit with an empty HOME
-(12 passed, 25 min, beside the sign-off runs). Later commits change records
-and documents only.
+(12 passed, 25 min, beside the sign-off runs of F21 and F22). Later
+commits change records and documents only.
 
 **Release 1.1 is commit 7c8f621.** It adds the 900 MHz grade and keeps the
 800 MHz grade exactly as release 1.0 built it. `make signoff` and `make
@@ -159,10 +163,6 @@ no leaf needed it.
 `signoff/pending` is empty for both grades. The following points remain open
 or weak. Those that concern the layout hold for both grades unless noted.
 
-- Release 1.2 was not built by `make signoff` from an empty build folder
-  at its commit. Its builds ran the flow of commit cc0594b to the detailed
-  route and that of commit 4a2c82f from the routed hold stage on, after the
-  route stage's stamp was renewed by hand for the split (record F19).
 - The block now keeps 1.3 ps (900 MHz) and 1.8 ps (800 MHz) of hold slack
   above sign-off's 10 ps margin, in mode shift at FF, against 4.1 and
   7.4 ps in release 1.1. The routed hold stage's fresh detailed route cost
@@ -245,10 +245,11 @@ hand-off views, and runs the full sign-off with the project's own scripts
 (`scripts/scan_select_proof.sh`), four-state reset, clock report at SS, TT
 and FF and path
 groups in both modes, SLVT share, and the comparison of each hand-off
-timing model with the routed block). The flow reached GDS in 2 h 14 min
-on 8 threads for each grade side by side (runs F19 and F20), of which the
-routed hold stage's second detailed route of the whole layout takes about
-45 minutes, and sign-off and the scripts take about 40 minutes more. The
+timing model with the routed block). The flow reached GDS in 2 h 29 min
+and 2 h 27 min on 8 threads for each grade side by side (runs F23 and F24),
+of which each of the two detailed routes of the whole layout (the first and
+that of the routed hold stage) takes 45 to 55 minutes, and sign-off and the
+scripts take about 38 minutes more. The
 machine's memory (47 GB) holds two detailed routes or two sign-off runs at
 once, but not four sign-off runs. It is not part of CI. `make handoff` builds the views alone from the final
 database, into `build/handoff/`. With `GRADE=900` every one of these
