@@ -52,8 +52,10 @@ hold stage (runs F21 and F22, `runs/f19_release_1_2.rst`), where `signoff
 run --record`, `make signoff-checks` and `signoff run --release` passed
 (runs S35 to S42).
 CI passed in a clean clone of the release commit with an empty HOME
-(12 passed, 25 min, beside the sign-off runs of F21 and F22). Later
-commits change records and documents only.
+(12 passed, 25 min, beside the sign-off runs of F21 and F22), and in a
+clean clone of commit 7a2e49e, which records runs F23 and F24 (12 passed,
+23 min, alone on the machine). Later commits change records and documents
+only.
 
 **Release 1.1 is commit 7c8f621.** It adds the 900 MHz grade and keeps the
 800 MHz grade exactly as release 1.0 built it. `make signoff` and `make
@@ -237,7 +239,7 @@ placed-database gate, early sign-off of the placed database, and the
 floorplan and scan targets. Coverage and mutants run for the 800 MHz grade
 only, since both grades share RTL and bench. `.ci/run` installs what it
 needs and calls it. In a clean clone with an empty HOME it passed in
-19 min (12 passed, commit a8af673).
+23 min (12 passed, commit 7a2e49e).
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
