@@ -95,8 +95,11 @@ Input delay, maximum         0.50 ns after the mean arrival of clk at the
                              block's registers
 Input delay, minimum         0.10 ns after the same arrival
 First pulse                  after power-up, before any reset is released
-Later pulses                 after any event that stops clk, and after the
-                             return to mode func
+Later pulses                 after the return to mode func, and after any
+                             event that upsets the phase of a divider on
+                             the branch, during a reset of all three domains
+Pulse outside a reset of     must keep the phase
+all three domains
 ============================ ==============================================
 
 The clk edge that samples the pulse is phase 0, the edge on which clk_h and
@@ -109,6 +112,9 @@ phase, and on the next edge clk_q rises if it was low. These are the only
 irregular edges. From then on clk_h rises on every second clk edge after
 phase 0 and clk_q on every fourth (the block specification, section 6.2).
 Until the first pulse the phase is undefined.
+
+clk may stop low while every reset pin is high. The divider stops with it,
+and the block resumes where it stopped.
 
 2.3 Insertion delay
 -------------------

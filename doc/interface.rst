@@ -118,7 +118,8 @@ beat of each line. A surface one tile wide has both on its first beat.
 
 The row latency, from the acceptance of a tile row's last beat to the
 presentation of that row's first output beat, is at most 16 clk_q cycles when
-a bank is free and ``pix_ready`` is 1.
+a bank is free and ``pix_ready`` is 1. A bank is free when every earlier tile
+row has been output.
 
 5. Control port (AXI4-Lite)
 ===========================
@@ -127,12 +128,15 @@ a bank is free and ``pix_ready`` is 1.
 -------------
 
 The block takes one write and one read at a time, and the two run
-independently. A write is accepted when ``awvalid`` and ``wvalid`` are both
-1: ``awready`` and ``wready`` rise together for one cycle, and ``bvalid``
-follows with ``bresp`` = OKAY until ``bready``. A read is accepted when
-``arvalid`` is 1: ``arready`` rises for one cycle, and ``rvalid`` follows
-with the data and ``rresp`` = OKAY until ``rready``. A new address of the same
-kind is accepted only after the previous response has been taken.
+independently. A write is accepted on the second clk_h edge at which
+``awvalid`` and ``wvalid`` are both 1 with no write response pending.
+``awready`` and ``wready`` are 1 together in the cycle that ends on that edge,
+and ``bvalid`` is 1 from the accepting edge, with ``bresp`` = OKAY, until
+``bready``. A read is accepted on the second clk_h edge at which ``arvalid``
+is 1 with no read response pending. ``arready`` is 1 in the cycle that ends
+on that edge, and ``rvalid`` is 1 from the accepting edge, with the data and
+``rresp`` = OKAY, until ``rready``. A read returns the register values held
+just before its accepting edge.
 
 Address bits 1:0 are ignored. ``wstrb`` selects the bytes written. Reads of
 unmapped addresses return 0, and writes to them are ignored, both with an
@@ -152,6 +156,8 @@ Where requests meet on one register, the outcome is as follows.
 * A write that clears CTRL.ENABLE: no beat is accepted later than the second
   clk_h edge after the write is accepted. A beat accepted before then is
   processed normally.
+* A write that sets CTRL.ENABLE: ``s_axis_tready`` can rise on the next clk_h
+  edge after the write is accepted.
 * The completion of a surface at the output in the same cycle as a read of
   SURFACES: the read returns the count from before the completion.
 
@@ -177,6 +183,21 @@ Offset  Name       Bits   Field        Reset  Access and function
 ======= ========== ====== ============ ====== ===========================================
 
 Unlisted bits read 0. The defaults of WIDTH and HEIGHT give 3840x2160.
+
+IN_OPEN changes when the dispatcher takes the first or the last beat of a
+surface. Either beat can wait in the input buffer while the block has no
+room, so IN_OPEN can change some cycles after the beat's transfer at the
+port.
+
+BUSY is 1 from the clk_h edge after a beat is accepted until the last output
+beat of its tile row is taken, with tiles held in the row buffer while their
+row fills included. It is 0 within 4 clk_h cycles after that last beat is
+taken when nothing else is in flight.
+
+SURFACES counts a surface in a read accepted on the third clk_h edge after
+the transfer of the surface's last output beat, or later. COUNT wraps from
+65535 to 0. It reads 0 after ``rst_h_n`` rises, whatever completed while the
+pin was low.
 
 7. Resets at the ports
 ======================

@@ -230,8 +230,19 @@ cycle. An engine decodes a block in at most 9 clk cycles, and takes its next
 block only on a clk edge between two clk_h edges (section 6.1), so it starts
 a new block at most every 10 clk cycles. N engines give at least N/10 blocks
 per clk cycle, so three engines give 1.2 times the need and four give 1.6
-times. The input delivers up to two blocks
-per clk_h cycle, four times the need, and is throttled by ``s_axis_tready``.
+times on surfaces two or more tiles wide. A surface one tile wide needs at
+least four engines for full rate, because the four blocks of each tile row
+must decode side by side to keep the row chain of section 4.4 within its
+time. With three engines such a surface of 8-plane blocks runs at 11,292
+samples per 1,000 clk_q cycles (10,674 when every header is relative to the
+row above), against 16,000 at full rate. Every width from two tiles up runs
+at 16,000 with three engines, and four to six engines meet the full rate at
+every width.
+
+In tile rows after the first the block takes at most two beats in three
+clk_h cycles, because the first beat of each tile waits a cycle for its
+context read. That is about 2.7 times the need, and ``s_axis_tready``
+throttles the input.
 A bank holds one tile row: at 3,840 samples it fills in 480 clk_h cycles and
 drains in 960 clk_q cycles, so the writer is never the limit in steady state.
 
@@ -240,7 +251,8 @@ drains in 960 clk_q cycles, so the writer is never the limit in steady state.
 
 From the last beat of a tile row to that row's first output beat, with a bank
 free and ``pix_ready`` high, takes at most 16 clk_q cycles (64 clk cycles),
-on every surface width. The budget below is the plan; the bench measures it.
+on every surface width. A bank is free when every earlier tile row has been
+output. The budget below is the plan; the bench measures it.
 
 ================================================ ===========
 Step                                             clk cycles
@@ -354,7 +366,9 @@ shift   1           1         scan_clk alone, on all three trees; divider held
 ======= =========== ========= ===================================================
 
 ``test_mode`` holds the divider flops, so the divided inputs of the clk_h and
-clk_q muxes stay still in shift mode. ``test_mode`` is static. It changes only
+clk_q muxes stay still in shift mode, and clk may run or stop. In mode func
+``scan_clk`` and ``scan_in`` are ignored and may toggle. ``test_mode`` is
+static. It changes only
 while clk and scan_clk are stopped low, and a reset of all three domains
 follows.
 
@@ -453,7 +467,9 @@ open
 
 A surface is open from its ``tuser`` beat until its last beat by count.
 Beats dropped after a reset, while the input waits for ``tuser``, are not
-flagged.
+flagged. A fault is flagged when the dispatcher frames its beat, so a beat
+that a reset flushes from the input buffer, or that is accepted after a
+reset pin falls, may leave no flag.
 
 9. Test
 =======
@@ -515,12 +531,13 @@ as listed in the following table.
 =================== ==================================
 Item                Value
 =================== ==================================
-Core                203.040 x 156.600 um (580 rows)
-Aspect ratio        1.297
-Utilization         52.98% (53.47% with taps)
+Die                 206.496 x 163.080 um
+Core                202.176 x 158.760 um (588 rows)
+Aspect ratio        1.273
+Utilization         52.90% (53.39% with taps)
 Macro area          11,587 um2
-South band          72.6 um tall, below the macro row
-Side bands          16.64 um each
+South band          74.76 um tall, below the macro row
+Side bands          16.21 um each
 =================== ==================================
 
 11.2 Macros

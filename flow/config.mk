@@ -29,7 +29,8 @@ export MACRO_NAMES     := $(call DESIGN_FIELD,macros)
 export ADDITIONAL_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS  = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 
-# Vt flavours, the first gives the flops and clock buffers
+# Vt flavours. The first gives the flops at synthesis and the tie, tap and
+# fill cells. The clock tree takes SLVT buffers, set with the tree below.
 export ASAP7_USE_VT     = LVT RVT SLVT
 
 export CORNERS          = slow fast
@@ -113,7 +114,7 @@ export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
 export CTS_SDC                 = $(PROJECT_DIR)/constraints/func$(GRADE_SUFFIX).sdc
 export SKIP_CTS_REPAIR_TIMING  = 1
 
-# Strong LVT buffers throughout. Trunk rules are assigned after repair.
+# Strong SLVT buffers throughout. Trunk rules are assigned after repair.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
                                  -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL \
                                  -sink_clustering_size 30 -sink_clustering_max_diameter 35 \

@@ -70,8 +70,8 @@ min = 15840
 figure = "bench_row_latency_qcycles"
 max = 16
 
-# Outline at RTL freeze: the 53% starting utilization with a core of
-# 1.297:1, within the 1:1 to 1.3:1 aspect ratio.
+# Outline at RTL freeze: the 53% starting utilization within the 1:1 to
+# 1.3:1 aspect ratio.
 [[goal]]
 figure = "die_area_um2"
 max = 33700
