@@ -67,6 +67,7 @@ module ofmt #(
   wire stream_hold_q;
   wire ctrl_hold_h;
   wire ctrl_reset_h;
+  wire ctrl_reset_q;
   wire mid_edge_c;
   wire mid_edge_h;
 
@@ -95,6 +96,7 @@ module ofmt #(
     .stream_hold_q (stream_hold_q),
     .ctrl_hold_h   (ctrl_hold_h),
     .ctrl_reset_h  (ctrl_reset_h),
+    .ctrl_reset_q  (ctrl_reset_q),
     .mid_edge_c    (mid_edge_c),
     .mid_edge_h    (mid_edge_h)
   );
@@ -385,6 +387,8 @@ module ofmt #(
     .clk_q          (clk_q),
     .clk_h          (clk_h),
     .flush_q        (flush_q),
+    .count_clear_q  (ctrl_reset_q),
+    .count_clear_h  (ctrl_reset_h),
     .mid_edge       (mid_edge_h),
     .bank_full      (bank_full),
     .bank_width_m1  (bank_width_m1),

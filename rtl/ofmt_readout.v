@@ -6,6 +6,8 @@ module ofmt_readout (
   input  wire           clk_q,
   input  wire           clk_h,
   input  wire           flush_q,
+  input  wire           count_clear_q,
+  input  wire           count_clear_h,
   input  wire           mid_edge,
   // Row buffer. Bank b is bit b of the bank vectors, and line l of bank b is
   // word 4*b+l of read_data and bit 4*b+l of read_enable. bank_release is
@@ -185,9 +187,8 @@ module ofmt_readout (
 
   always @(posedge clk_q) begin
     if (flush_q) begin
-      port_count  <= 2'd0;
-      done_wait   <= 2'd0;
-      done_toggle <= 1'b0;
+      port_count <= 2'd0;
+      done_wait  <= 2'd0;
     end else begin
       port_count <= port_count + {1'b0, handover} - {1'b0, taken};
       if (handover & beat_last) begin
@@ -195,9 +196,18 @@ module ofmt_readout (
       end else if (taken & (done_wait != 2'd0)) begin
         done_wait <= done_wait - 2'd1;
       end
-      if (taken & (done_wait == 2'd1)) begin
-        done_toggle <= ~done_toggle;
-      end
+    end
+  end
+
+  // The toggle stays out of the flush: the last beat can be taken on the
+  // edge at which flush_q rises, and that completion must still reach
+  // SURFACES. Only a reset of the control domain, which clears the count,
+  // clears the toggle.
+  always @(posedge clk_q) begin
+    if (count_clear_q) begin
+      done_toggle <= 1'b0;
+    end else if (taken & (done_wait == 2'd1)) begin
+      done_toggle <= ~done_toggle;
     end
   end
 
@@ -212,14 +222,19 @@ module ofmt_readout (
   assign read_busy = read_busy_reg;
 
   // clk_h reads the toggle on mid edges only, one clk_h cycle after it
-  // flips, which makes a pulse of exactly one clk_h cycle. The flush clears
-  // the toggle, and the pulse that would follow is masked because flush_q is
-  // still high then.
+  // flips, which makes a pulse of exactly one clk_h cycle. count_clear_h
+  // rises before clk_q can see count_clear_q and holds until the toggle has
+  // been cleared, so the clear makes no pulse.
   always @(posedge clk_h) begin
-    if (mid_edge) begin
-      done_seen_h <= done_toggle;
+    if (count_clear_h) begin
+      done_seen_h      <= 1'b0;
+      surface_done_reg <= 1'b0;
+    end else begin
+      if (mid_edge) begin
+        done_seen_h <= done_toggle;
+      end
+      surface_done_reg <= mid_edge & (done_toggle ^ done_seen_h);
     end
-    surface_done_reg <= mid_edge & (done_toggle ^ done_seen_h) & ~flush_q;
   end
 
   assign surface_done_h = surface_done_reg;

@@ -17,6 +17,7 @@ module ofmt_resets (
   output wire stream_hold_q,
   output wire ctrl_hold_h,
   output wire ctrl_reset_h,
+  output wire ctrl_reset_q,
   output wire mid_edge_c,
   output wire mid_edge_h
 );
@@ -158,6 +159,7 @@ module ofmt_resets (
   assign stream_hold_q = flush_q_next | flush_q_reg;
   assign ctrl_hold_h   = ~reset_h_n;
   assign ctrl_reset_h  = in_reset_h & ~reset_h_n;
+  assign ctrl_reset_q  = reset_copy_h;
   assign mid_edge_c    = mid_c;
   assign mid_edge_h    = mid_h;
 

@@ -245,11 +245,13 @@ module ofmt_rowbuf (
 
   assign read_busy_now = mid_edge ? read_busy : read_busy_held;
 
+  // The tile taken on this edge counts, because row_open and write_enable
+  // only show it one edge later, when reconstruction is no longer busy.
   always @(posedge clk_h) begin
     if (flush_h) begin
       back_busy_reg <= 1'b0;
     end else begin
-      back_busy_reg <= (|bank_full_h) | row_open | (|write_enable) | read_busy_now;
+      back_busy_reg <= tile_fire | (|bank_full_h) | row_open | (|write_enable) | read_busy_now;
     end
   end
 

@@ -31,6 +31,7 @@ module ofmt_tb;
   localparam longint HISTORY     = 1024;
   localparam int MAX_ERRORS      = 30;
   localparam int RATE_FROM       = 9;
+  localparam int ROW_HOLD        = 48;
 
   localparam int DOM_CLK         = 0;
   localparam int DOM_H           = 1;
@@ -63,6 +64,8 @@ module ofmt_tb;
     CK_RST_STALE,
     CK_RST_BUSY,
     CK_RST_REACH,
+    CK_RST_N_COUNT,
+    CK_RST_Q_COUNT,
     CK_LATENCY,
     CK_THROUGHPUT,
     CK_ERROR,
@@ -77,6 +80,8 @@ module ofmt_tb;
     CK_ENABLE_STOP,
     CK_STATUS,
     CK_SURFACES,
+    CK_BUSY_TILE,
+    CK_BUSY_ROW,
     CK_ENGINE_RATE,
     CK_TEST_STILL,
     CK_TEST_EDGE,
@@ -107,6 +112,8 @@ module ofmt_tb;
       CK_RST_STALE:   return "rst_stale";
       CK_RST_BUSY:    return "rst_busy";
       CK_RST_REACH:   return "rst_reach";
+      CK_RST_N_COUNT: return "rst_n_count";
+      CK_RST_Q_COUNT: return "rst_q_n_count";
       CK_LATENCY:     return "latency";
       CK_THROUGHPUT:  return "throughput";
       CK_ERROR:       return "error_reg";
@@ -121,6 +128,8 @@ module ofmt_tb;
       CK_ENABLE_STOP: return "enable_stop";
       CK_STATUS:      return "status";
       CK_SURFACES:    return "surfaces";
+      CK_BUSY_TILE:   return "busy_tile";
+      CK_BUSY_ROW:    return "busy_row";
       CK_ENGINE_RATE: return "engine_rate";
       CK_TEST_STILL:  return "test_still";
       CK_TEST_EDGE:   return "test_edge";
@@ -1343,6 +1352,20 @@ module ofmt_tb;
     prev_sampled = monitors_on;
   endfunction
 
+  // Raster transfers, reset windows included
+  int     port_takes  = 0;
+  longint port_take_c = -1;
+  longint port_take_q = -1;
+
+  always @(negedge clk) begin : port_tally
+    #(sample_delay);
+    if (coming_q() && pix_valid && pix_ready) begin
+      port_takes++;
+      port_take_c = cycle + 1;
+      port_take_q = q_index + 1;
+    end
+  end
+
   // ==========================================================================
   // Watchdog
   // ==========================================================================
@@ -2117,6 +2140,165 @@ module ofmt_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Status while a tile is in flight
+  // --------------------------------------------------------------------------
+
+  int status_tags  [$];
+  int status_span  [2][2];
+  bit status_cover [2][2][256];
+
+  // One STATUS read always waits behind the one in flight, so each read is
+  // offered as soon as the previous response has been taken.
+  function automatic void status_keep();
+    if (rd_wait.size() == 0) status_tags.push_back(axil_read_start(REG_STATUS));
+  endfunction
+
+  // The read stream starts delay clk_h cycles before a surface is offered. A
+  // read returns the values held just before its accepting edge, so STATUS
+  // must read 0 up to the edge that accepts the first beat, and BUSY 1 from
+  // the second clk_h edge after it. A surface one tile wide (held = 0) goes
+  // in whole, and BUSY must hold up to the edge that takes its last output
+  // beat and read 0 from the fifth edge after that. Of a surface two tiles
+  // wide (held = 1) only the first tile goes in, which waits in the row
+  // buffer for its row. The block is idle, so the dispatcher takes the first
+  // beat at once, and IN_OPEN must read 1 as well from the second edge after
+  // the tile's last beat. The rest follows after ROW_HOLD clk_h cycles.
+  task automatic busy_pass(bit held, int delay);
+    check_t      id;
+    int          rows;
+    int          base;
+    int          takes_before;
+    int          accepted_before;
+    int          waited;
+    int          side;
+    longint      first_c;
+    longint      last_c;
+    longint      end_c;
+    longint      stop_c;
+    longint      mark_c;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] want;
+    string       shape;
+    string       mark;
+
+    id    = held ? CK_BUSY_ROW : CK_BUSY_TILE;
+    shape = "one tile wide";
+    mark  = "last output beat";
+    if (held) begin
+      shape = "two tiles wide";
+      mark  = "first tile's last beat";
+    end
+    rows = surf_height_m1[0] + 1;
+    base = row_serial;
+    while (phase != 2'd0) tick(1);
+    status_tags.delete();
+    status_keep();
+    for (int i = 0; i < 2 * delay + runtime_zero; i++) begin
+      tick(1);
+      status_keep();
+    end
+
+    // Surface, or its first tile
+    takes_before    = port_takes;
+    accepted_before = in_accepted;
+    queue_output(0, 0, rows, base, 1'b0);
+    queue_input(0, surf_in_first[0], surf_in_first[0] + (held ? 2 : surf_in_count[0]), base);
+    first_c = -1;
+    last_c  = -1;
+    end_c   = -1;
+    stop_c  = -1;
+    waited  = 0;
+    while (stop_c < 0 || cycle < stop_c) begin
+      tick(1);
+      status_keep();
+      if (first_c < 0 && in_accepted > accepted_before) first_c = last_accept_c;
+      if (last_c < 0 && in_accepted >= accepted_before + 2) last_c = last_accept_c;
+      if (end_c < 0 && port_takes >= takes_before + 4) end_c = port_take_c;
+      if (stop_c < 0 && held && last_c >= 0) stop_c = last_c + 2 * ROW_HOLD;
+      if (stop_c < 0 && !held && end_c >= 0) stop_c = end_c + 2 * 8;
+      if (++waited > 4000) begin
+        report("time-out waiting for a surface in the STATUS read stream");
+        finish_run();
+      end
+    end
+
+    // Judged by accepting edge. Of a held tile the window that must be
+    // covered ends one read period before the stream stops.
+    side   = delay % 2;
+    mark_c = held ? last_c : end_c;
+    if (held) end_c = stop_c - 2 * 3;
+    if (status_span[held][side] < 0 || int'(end_c - first_c) / 2 < status_span[held][side])
+      status_span[held][side] = int'(end_c - first_c) / 2;
+    foreach (status_tags[i]) begin
+      longint accepted;
+      axil_read_wait(status_tags[i], value);
+      accepted = rd_accept_c[status_tags[i]];
+      mask     = 32'hFFFF_FFFF;
+      want     = 32'd0;
+      if (held && accepted >= last_c + 2 * 2) begin
+        want = 32'd3;
+      end else if (accepted >= first_c + 2 * 2 && (held || accepted <= end_c)) begin
+        mask = 32'hFFFF_FFFE;
+        want = 32'd2;
+      end else if (accepted > first_c && (held || accepted < end_c + 2 * 5)) begin
+        mask = 32'd0;
+      end
+      if (accepted >= first_c + 2 * 2 && accepted <= end_c)
+        status_cover[held][side][int'(accepted - first_c) / 2] = 1'b1;
+      if (!check(id, (value & mask) == want))
+        report($sformatf("STATUS reads 0x%0h accepted %0d clk cycles from the first beat and %0d from the %s of a surface %s; expected %s",
+                         value, accepted - first_c, accepted - mark_c, mark, shape,
+                         mask[0] ? $sformatf("0x%0h", want) : "BUSY 1"));
+    end
+
+    // Rest of the surface
+    if (held) begin
+      queue_input(0, surf_in_first[0] + 2, surf_in_first[0] + surf_in_count[0], base);
+      wait_drain(6000);
+      tick(2 * 8);
+    end
+    row_serial += rows;
+    surface_serial++;
+  endtask
+
+  // Six start delays give every pairing of the read stream's three-cycle
+  // period with the two clk_h phases of a clk_q cycle.
+  task automatic test_busy_status();
+    logic [31:0] surfaces_before;
+    require(CK_BUSY_TILE);
+    require(CK_BUSY_ROW);
+    axil_read(REG_SURFACES, surfaces_before);
+    for (int held = 0; held < 2; held++) begin
+      for (int side = 0; side < 2; side++) begin
+        status_span[held][side] = -1;
+        for (int h = 0; h < 256; h++) status_cover[held][side][h] = 1'b0;
+      end
+    end
+
+    // One tile wide, then the first tile of two
+    for (int held = 0; held < 2 + runtime_zero; held++) begin
+      build_case(held ? "two_tiles" : "one_tile", 1, held, held, 4);
+      set_size(0);
+      for (int delay = 0; delay < 6 + runtime_zero; delay++) busy_pass(1'(held), delay);
+    end
+
+    // Every clk_h edge of each window read, at both phases
+    for (int held = 0; held < 2; held++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int h = 2; h <= status_span[held][side]; h++) begin
+          if (!status_cover[held][side][h])
+            report($sformatf("no STATUS read accepted %0d clk_h cycles after the first beat on clk_h phase %0d, %0d tiles wide",
+                             h, side, held + 1));
+        end
+      end
+    end
+    $display("INFO busy: windows of %0d and %0d clk_h cycles to the last output beat, %0d and %0d while a tile is held",
+             status_span[0][0], status_span[0][1], status_span[1][0], status_span[1][1]);
+    expect_idle_registers(surfaces_before + 12, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
 
@@ -2374,6 +2556,104 @@ module ofmt_tb;
       report($sformatf("rst_n was not asserted with every engine busy at every phase (mask %b)", busy_cover));
     if (reach_cover != 15)
       report($sformatf("rst_n was not asserted with the input idle at every phase (mask %b)", reach_cover));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Surface count through a reset of one domain
+  // --------------------------------------------------------------------------
+
+  int count_cover [3];
+
+  // A surface one tile wide goes out with pix_ready held at 1, so its four
+  // beats are taken on consecutive clk_q edges, and one pin falls offset clk
+  // cycles after the first beat is presented. SURFACES must count the surface
+  // exactly when its last beat was taken at the port, before the fall or in
+  // the edges that the reset still allows.
+  task automatic count_reset(int kind, int offset);
+    check_t      id;
+    int          domain;
+    int          base;
+    int          takes_before;
+    int          takes;
+    int          expected;
+    int          waited;
+    int          release_tag;
+    longint      fall_q;
+    longint      rise_c;
+    logic [31:0] value;
+
+    id     = (kind == 0) ? CK_RST_N_COUNT : CK_RST_Q_COUNT;
+    domain = (kind == 0) ? DOM_CLK : DOM_Q;
+    axil_read(REG_SURFACES, value);
+    base = int'(value[15:0]);
+
+    // Surface out to its first presented beat
+    queue_surface(0, surf_in_first[0]);
+    waited = 0;
+    while (!pix_valid) begin
+      tick(1);
+      if (++waited > 2000) begin
+        report("time-out waiting for the first output beat of a surface one tile wide");
+        finish_run();
+      end
+    end
+    takes_before = port_takes;
+    tick(offset);
+
+    // One pin low for 8 clk_q cycles
+    fall_c              = cycle;
+    fall_q              = q_index;
+    last_axis_fall_c    = -1;
+    last_pix_fall_c     = -1;
+    axis_window_started = 1'b0;
+    abort_pending       = 1'b1;
+    set_pins(kind, 1'b0);
+    window_start(domain);
+    tick(RESET_CYCLES);
+    set_pins(kind, 1'b1);
+    rise_c = cycle;
+    window_release(domain);
+    takes    = port_takes - takes_before;
+    expected = (base + ((takes == 4) ? 1 : 0)) % 65536;
+
+    // First read offered with the release, another once the flush is over.
+    // A read counts the surface from the third clk_h edge after its last beat.
+    release_tag = axil_read_start(REG_SURFACES);
+    axil_read_wait(release_tag, value);
+    if (takes < 4 || rd_accept_c[release_tag] >= port_take_c + 2 * 3) begin
+      if (!check(id, value == expected))
+        report($sformatf("SURFACES reads %0d %0d clk cycles after %s rose; %0d of 4 beats taken, %s fell %0d clk cycles after the first was presented, expected %0d",
+                         value, rd_accept_c[release_tag] - rise_c, kind_name(kind), takes, kind_name(kind), offset,
+                         expected));
+    end
+    tick(4 * 10);
+    axil_read(REG_SURFACES, value);
+    if (!check(id, value == expected))
+      report($sformatf("SURFACES reads %0d after the flush; %0d of 4 beats taken, %s fell %0d clk cycles after the first was presented, expected %0d",
+                       value, takes, kind_name(kind), offset, expected));
+    if (takes > 4) report($sformatf("%0d beats taken of a surface of four", takes));
+    abort_bookkeeping();
+
+    if (takes == 4 && port_take_c > fall_c) count_cover[kind] |= 1 << int'(port_take_q - fall_q);
+    $display("INFO count %s offset %0d: %0d of 4 beats taken%s, SURFACES %0d to %0d", kind_name(kind), offset, takes,
+             (takes > 0 && port_take_c > fall_c) ? $sformatf(", the last on clk_q edge %0d after the fall",
+                                                            port_take_q - fall_q) : "",
+             base, value);
+  endtask
+
+  task automatic test_reset_counts();
+    require(CK_RST_N_COUNT);
+    require(CK_RST_Q_COUNT);
+    build_case("one_tile", 1, 0, 0, 4);
+    set_size(0);
+    out_gap = 0;
+    for (int kind = 0; kind < 3; kind++) count_cover[kind] = 0;
+    for (int kind = 0; kind < 3 + runtime_zero; kind += 2)
+      for (int offset = 0; offset < 20 + runtime_zero; offset++) count_reset(kind, offset);
+    if ((count_cover[2] & 4'b1110) != 4'b1110)
+      report($sformatf("the last beat was not taken on each of E1 to E3 of rst_q_n (mask %b)", count_cover[2]));
+    if (count_cover[0] == 0) report("the last beat was never taken after rst_n fell");
+    expect_idle_registers(surfaces_done, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2762,10 +3042,16 @@ module ofmt_tb;
       "workload":     test_workload();
       "latency":      test_latency();
       "gaps":         test_gaps();
-      "resets":       test_resets();
+      "resets":       begin
+        test_resets();
+        test_reset_counts();
+      end
       "narrow_wide":  test_narrow_wide();
       "malformed":    test_malformed();
-      "registers":    test_registers();
+      "registers":    begin
+        test_registers();
+        test_busy_status();
+      end
       "divider":      test_divider();
       "two_surfaces": test_two_surfaces();
       "planes":       test_planes();
