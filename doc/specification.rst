@@ -368,9 +368,8 @@ shift   1           1         scan_clk alone, on all three trees; divider held
 ``test_mode`` holds the divider flops, so the divided inputs of the clk_h and
 clk_q muxes stay still in shift mode, and clk may run or stop. In mode func
 ``scan_clk`` and ``scan_in`` are ignored and may toggle. ``test_mode`` is
-static. It changes only
-while clk and scan_clk are stopped low, and a reset of all three domains
-follows.
+static. It changes only while clk and scan_clk are stopped low, and a reset
+of all three domains follows.
 
 7. Resets
 =========
@@ -524,8 +523,8 @@ The height follows from the starting utilization of 53%, and the flow
 computes both from the synthesized cell area. The height is a whole number
 of rows, 8k + 4, so that the macros flipped flush against the north edge put
 their M4 pins on tracks, and the aspect ratio stays within 1.3. The scan
-flops of the current RTL take about 5,260 um2 with the logic, and the macros
-11,587 um2, so the core needs about 31,800 um2. The floorplan then comes out
+flops of the current RTL take about 5,360 um2 with the logic, and the macros
+11,587 um2, so the core needs about 32,000 um2. The floorplan then comes out
 as listed in the following table.
 
 =================== ==================================
@@ -534,7 +533,7 @@ Item                Value
 Die                 206.496 x 163.080 um
 Core                202.176 x 158.760 um (588 rows)
 Aspect ratio        1.273
-Utilization         52.90% (53.39% with taps)
+Utilization         52.81% (53.29% with taps)
 Macro area          11,587 um2
 South band          74.76 um tall, below the macro row
 Side bands          16.21 um each
