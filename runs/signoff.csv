@@ -2,19 +2,19 @@ name,figure,value
 ofmt,bench_cycles,4258
 ofmt,bench_output_samples_per_kcycle,16000
 ofmt,bench_row_latency_qcycles,10
-ofmt,cell_area_um2,5552.44
+ofmt,cell_area_um2,5482.79
 ofmt,core_area_um2,32097.5
 ofmt,die_area_um2,33675.4
-ofmt,excepted_endpoints,5161
+ofmt,excepted_endpoints,5165
 ofmt,exceptions,11
-ofmt,hold_slack_ns,0.011773
+ofmt,hold_slack_ns,0.012289
 ofmt,max_delays_ns,3.25
 ofmt,period_ns,1.25
-ofmt,power_mw,29.0667
-ofmt,setup_slack_ns,0.11905
-ofmt,synth_cells,42267
+ofmt,power_mw,29.0868
+ofmt,setup_slack_ns,0.141329
+ofmt,synth_cells,42046
 ofmt,timed_endpoints,22645
-ofmt,wire_length_um,331465
+ofmt,wire_length_um,325364
 ofmt_900,bench_cycles,4258
 ofmt_900,bench_output_samples_per_kcycle,16000
 ofmt_900,bench_row_latency_qcycles,10
