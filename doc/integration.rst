@@ -463,6 +463,15 @@ The following points concern integration and are open.
 * The views with the arcs of section 5 come from release 1.2, run F21 for
   the 800 MHz grade and run F22 for the 900 MHz grade. They have been
   compared with the routed block only, by the model check of section 5.
+* Release 1.2 has two faults of the status registers, which commit dfc3bdc
+  mends (the interface specification, section 6). SURFACES can miss a
+  surface whose last beat is taken as a reset of clk or clk_q alone begins,
+  and STATUS.BUSY can read 0 for one clk_h cycle while a tile is in flight.
+  The 800 MHz grade of that commit is laid out (run F25, with the pins,
+  outline and grid of this document and the figures of its record) but not
+  yet released, and the 900 MHz grade is not yet laid out. On release 1.2
+  software should see BUSY 0 in two successive reads before it takes the
+  block as idle.
 * The hand-off views have not been read at a top, and no flat timing of the
   block within a top has been run. The hold margin of section 6 rests on the
   sensitivities measured on the block alone, on the layout of run F07.

@@ -62,6 +62,10 @@ F22     4a2c82f  GDS, 900 MHz, from +22      0      +11.3  0          0     5,51
 F23     ae27615  GDS, make signoff  +119     0      +11.8  0          0     5,552      42,791
 F24     ae27615  GDS, make signoff, +22      0      +11.3  0          0     5,510      42,265
                  900 MHz
+F25     dfc3bdc  GDS, make signoff  +141     0      +12.3  0          0     5,483      42,076
+F26     dfc3bdc  routed hold stage, \-       \-     \-     \-         \-    \-         \-
+                 900 MHz, killed
+                 for memory
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -71,7 +75,9 @@ as the record says. From run F17 on, WNS and hold are sign-off's, one
 corner a session, and area and cells the flow's own count. F17's netlist
 is faulty at three registers (record F17). F21 and F22 are release 1.2
 (record F19). F23 and F24 built it again from empty build folders at the
-release commit and gave the same figures (record F23).
+release commit and gave the same figures (record F23). F25 and F26 are the
+builds of commit dfc3bdc, which mends SURFACES and BUSY; the kernel killed
+F26 for memory in the detailed route of its routed hold stage (record F25).
 
 2. Sign-off runs
 ================
@@ -195,6 +201,18 @@ S45     ae27615  full run with --release,   PASS, 29 checks, nothing pending; re
                  F23                        1.2, 800 MHz grade (record F23)
 S46     ae27615  full run of ofmt_900 with  PASS, 29 checks, nothing pending; release
                  --release, F24             1.2, 900 MHz grade (record F23)
+S47     dfc3bdc  full run from make         FAIL only on the record, excepted
+                 signoff in a clean clone   endpoints 5,165 against 5,161 (record F25)
+                 (F25)
+S48     dfc3bdc  full run of ofmt_900 from  FAIL, the flow did not reach GDS (F26
+                 make signoff GRADE=900     killed for memory); every check of the
+                 (F26)                      layout failed on missing files (record F25)
+S49     dfc3bdc  full run with --release,   FAIL only on the record, as S47 (record F25)
+                 F25
+S50     dfc3bdc  full run with --record,    PASS, 28 checks, runs/signoff.csv rows of
+                 F25                        ofmt written (record F25)
+S51     8fe3a1e  full run with --release,   PASS, 29 checks, nothing pending; 800 MHz
+                 F25                        grade of the mended RTL (record F25)
 ======= ======== ========================== ==========================================
 
 3. Own checks
@@ -226,8 +244,9 @@ all 200 cycles, because the divider then never leaves the unknown state.
 4. RTL freeze
 =============
 
-The RTL is frozen at commit 14080cb. Its last change, the capture register
-of ``div_align`` on the clk tree, was asked for by run F02's clocks check:
+The RTL was frozen at commit 14080cb. The capture register of ``div_align``
+on the clk tree, its last change before the freeze, was asked for by run
+F02's clocks check:
 
 .. code-block:: text
 
@@ -239,4 +258,6 @@ Run F03 confirmed the fix, with every port register within the limit at
 SS, TT and FF. From the freeze on, CI runs the bench with coverage (lines
 100%, branches 98.3%) and the mutants at every landing, and an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. Commit dfc3bdc changed the readout, the row buffer and the reset
+block for two faults of SURFACES and STATUS.BUSY, which the bench's new
+tests show on the earlier RTL (record F25).

@@ -13,13 +13,34 @@ and signed off beside it (specification 14).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F21 (release 1.2, flow of
-commit 4a2c82f): the row buffer row flush with the north edge in facing
-pairs, the context RAM at the west edge, the logic in the south band, and
-the signal wiring on M3 to M7. It was made with `IMAGE_STYLE=routed
+The picture shows the routed design of run F25 (800 MHz grade, commit
+dfc3bdc): the row buffer row flush with the north edge in facing pairs, the
+context RAM at the west edge, the logic in the south band, and the signal
+wiring on M3 to M7. It was made with `IMAGE_STYLE=routed
 IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the final database. The
-routed 900 MHz grade of run F22 is in `doc/images/layout_900.png`, made the
-same way, with the same outline, floorplan and macro placement.
+routed 900 MHz grade of run F22 (release 1.2) is in
+`doc/images/layout_900.png`, made the same way, with the same outline,
+floorplan and macro placement.
+
+**Commit dfc3bdc mends two faults of the status registers and is not yet a
+release.** SURFACES lost a surface whose last output beat was taken as a
+reset of clk or clk_q alone began, and STATUS.BUSY read 0 for one clk_h
+cycle as a tile entered the row buffer. The bench has a test for each,
+which fails on release 1.2's RTL (record F25). CI passed in a clean clone
+of commit 88e2b7e, whose RTL, bench, constraints and flow equal dfc3bdc's
+(12 passed, 28 min beside the layout runs). `make signoff NUM_CORES=8` in a
+clean clone of dfc3bdc (run F25) reached GDS, and its sign-off (run S47)
+passed 28 checks and failed only the record: the excepted endpoints rose
+from 5,161 to 5,165, because `rst_h_n` now reaches two more registers
+through the test-mode reset bypass, under the two exceptions on the reset
+pins. All 16 scripts of the project passed in that run.
+`signoff run --record` on F25 (run S50) renewed the grade's rows of
+`runs/signoff.csv` (commit 8fe3a1e), and `signoff run --release` on F25 at
+that commit gave SIGNOFF PASS with 29 checks and nothing pending (run
+S51). The 900 MHz grade's build of the same commit (run F26) was killed by the kernel for memory in its routed hold stage,
+so that grade has no layout of the mended RTL yet and is not signed off
+at this commit (open items). The 800 MHz table below gives F25's figures,
+and the 900 MHz table those of release 1.2.
 
 **Release 1.2 is commit ae27615.** It removes the hold buffers that served
 no requirement by fixing their causes (specification 15, records C01, C02,
@@ -54,8 +75,8 @@ run --record`, `make signoff-checks` and `signoff run --release` passed
 CI passed in a clean clone of the release commit with an empty HOME
 (12 passed, 25 min, beside the sign-off runs of F21 and F22), and in a
 clean clone of commit 7a2e49e, which records runs F23 and F24 (12 passed,
-23 min, alone on the machine). Later commits change records and documents
-only.
+23 min, alone on the machine). The commits after it up to 3bbd604 change
+records and documents only, and dfc3bdc changes the RTL.
 
 **Release 1.1 is commit 7c8f621.** It adds the 900 MHz grade and keeps the
 800 MHz grade exactly as release 1.0 built it. `make signoff` and `make
@@ -77,53 +98,55 @@ included, and every script of the project passed, the comparison of the
 hand-off timing models with the routed block among them. `signoff run
 signoff/ofmt.toml --release` on the same build, with nothing pending, gave
 SIGNOFF PASS too (run S22). CI passed in a clean clone of the release
-commit with an empty HOME. Later commits add records only. The RTL is
-frozen at commit 14080cb (`runs/index.rst`, section 4).
+commit with an empty HOME. The RTL was frozen at commit 14080cb and
+changed at dfc3bdc (`runs/index.rst`, section 4).
 
 ## Targets and results, 800 MHz grade
 
 The targets of the specification and the measured figures are listed below.
-Each figure names its run (records in `runs/`). F21 is the release 1.2
-build of this grade (record F19), S35 the sign-off run with `--record` on
-it and S39 the `make signoff-checks` at the release commit on the same
-build. S15 is the sign-off function run with the capture-mode bench phase,
-whose RTL and bench are unchanged since, and the CI run is that of commit
-6ab7ba7, whose floorplan is unchanged since.
+Each figure names its run (records in `runs/`). F25 is the build of this
+grade at commit dfc3bdc (record F25), S47 the sign-off inside its `make
+signoff`, with the project's scripts beside it, and S49 `signoff run
+--release` on the same build. Both passed every check but the record
+(28 checks), which S50 renewed. The CI run is that of commit 88e2b7e.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S35 | met |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | S35 | met |
-| Setup, 5% OCV, both modes | >= 0 | +119.0 ps (func, SS) | S35 | met |
-| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +12.2 ps, shift +11.8 ps (FF); +27.2 ps at SS | S35 | met |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +119.0 ps at SS; hold cut only at the SI pins in mode func (specification 15.2) | S39 | met |
-| clk insertion delay | <= 350 ps | 327.7 ps at SS, 214.1 ps at FF | S39 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 344.0 ps, clk_q 321.1 ps at SS | S39 | met |
-| Skew within a domain, macros counted | <= 80 ps | 53.5 ps at SS, 39.6 ps at FF (clk_h, macro pins 32 to 40 ps early at SS) | S39 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -49.9 to +47.0 ps at SS, -32.9 to +40.6 ps at FF | S39 | met |
-| Register clock slew at TT | <= 60 ps | 46.4 ps | S35 | met |
-| Signal slew | <= 0.32 ns | no pin over | S35 | met |
-| SLVT share of cells | <= 32% | 11.24% | S39 | met |
-| Static IR drop per rail | <= 3% | 1.63% VDD, feed points on M9 at 40 um | S35 | met |
-| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | S35 | met |
-| Starting utilization | 53% | 52.90% (53.39% with taps) | CI, 6ab7ba7 | met |
-| Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 6ab7ba7 | met |
-| Placed cells | about 42,800 (specification 10, corrected from 48,000) | 42,791, ENGINES = 4, of them 1,764 hold buffers (9,594 in release 1.1) | F21 | met |
-| Hold buffers | at most half of release 1.1's 9,594 | 1,764 (128.6 um2), 18% | F21 | met |
-| DRC, LVS | clean | both pass | S35 | met |
-| Gate-level simulation, equivalence, crossings | pass | all pass | S35 | met |
-| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S15, S35 | met |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S49 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S49 | met |
+| Setup, 5% OCV, both modes | >= 0 | +141.3 ps (func, SS) | S49 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +12.5 ps, shift +12.3 ps (FF); +27.7 ps at SS | S49 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +141.3 ps at SS; hold cut only at the SI pins in mode func (specification 15.2) | S47 | met |
+| clk insertion delay | <= 350 ps | 320.5 ps at SS, 211.9 ps at FF | S47 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 354.7 ps, clk_q 346.7 ps at SS | S47 | met |
+| Skew within a domain, macros counted | <= 80 ps | 60.7 ps at SS, 47.3 ps at FF (clk_h, macro pins 32 to 40 ps early at SS) | S47 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -6.9 to +50.1 ps at SS, -10.4 to +50.2 ps at FF | S47 | met |
+| Register clock slew at TT | <= 60 ps | 43.8 ps | S49 | met |
+| Signal slew | <= 0.32 ns | no pin over | S49 | met |
+| SLVT share of cells | <= 32% | 14.33% | S47 | met |
+| Static IR drop per rail | <= 3% | 1.64% VDD, feed points on M9 at 40 um | S49 | met |
+| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | S49 | met |
+| Starting utilization | 53% | 52.81% (53.29% with taps) | CI, 88e2b7e | met |
+| Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 88e2b7e | met |
+| Placed cells | about 42,800 (specification 10, corrected from 48,000) | 42,076, ENGINES = 4, of them 1,229 hold buffers (9,594 in release 1.1) | F25 | met |
+| Hold buffers | at most half of release 1.1's 9,594 | 1,229 (89.6 um2), 13% | F25 | met |
+| DRC, LVS | clean | both pass | S49 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | S49 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S49 | met |
 | Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | S39 | met |
-| Power in the sustained workload | reported | 29.1 mW (29.2 mW in release 1.1) | S35 | - |
+| Power in the sustained workload | reported | 29.1 mW (29.1 mW in release 1.2) | S49 | - |
 
-Release 1.1's figures of this grade are those of run F10, whose final
-database runs F11, F13 and F15 rebuilt bit for bit (SHA-1 45bad627). The
-before-and-after table of both grades, with hold slack at every mode and
-corner and the power groups, is in `runs/f19_release_1_2.rst`.
+Release 1.2's figures of this grade are those of run F21, rebuilt by F23,
+and the table of F25 against them, with hold slack at every mode and
+corner, is in `runs/f25_status_mend.rst`. Release 1.1's against release
+1.2's are in `runs/f19_release_1_2.rst`.
 
 ## Targets and results, 900 MHz grade
 
-The grade's limits are those of the 800 MHz grade at clock periods of
+This table is that of release 1.2 (commit ae27615), whose RTL lacks the
+mend of SURFACES and BUSY; the grade has no layout of commit dfc3bdc yet
+(open items). The grade's limits are those of the 800 MHz grade at clock
+periods of
 1.111, 2.222 and 4.444 ns, with setup uncertainty of 34, 67 and 134 ps
 (`signoff/ofmt_900.limits.toml`). F22 is the grade's release 1.2 build,
 S36 the sign-off run with `--record` on it and S40 the `make
@@ -165,10 +188,25 @@ no leaf needed it.
 `signoff/pending` is empty for both grades. The following points remain open
 or weak. Those that concern the layout hold for both grades unless noted.
 
-- The block now keeps 1.3 ps (900 MHz) and 1.8 ps (800 MHz) of hold slack
-  above sign-off's 10 ps margin, in mode shift at FF, against 4.1 and
-  7.4 ps in release 1.1. The routed hold stage's fresh detailed route cost
-  the worst endpoint at least 2.0 ps of the 3.3 ps that its margin allows.
+- The 900 MHz grade has no layout of commit dfc3bdc. Its `make signoff`
+  (run F26) was killed by the kernel for memory in the routed hold stage,
+  because a second sign-off run was started beside it and the first
+  (record F25). `make signoff GRADE=900 NUM_CORES=8` must run again in a
+  clean clone, with nothing else beside it but one other flow, followed by
+  `signoff run --record` for the grade's rows of `runs/signoff.csv`, which
+  still hold release 1.2's figures, and `signoff run --release`. Until
+  then that grade is signed off only at release 1.2, whose RTL has both
+  status faults.
+- No release holds the mended RTL yet. The 800 MHz grade passed `signoff
+  run --release` (run S51) on F25 at commit 8fe3a1e, but `make signoff`
+  in a clean clone of a commit that holds the renewed rows of
+  `runs/signoff.csv` has not run, and F25's own sign-off at dfc3bdc (S47)
+  failed the record that S50 then renewed.
+- The block keeps 2.3 ps (800 MHz, run F25) and 1.3 ps (900 MHz, release
+  1.2) of hold slack above sign-off's 10 ps margin, in mode shift at FF,
+  against 7.4 and 4.1 ps in release 1.1. The routed hold stage's fresh
+  detailed route costs the worst endpoint part of the 3.3 ps that its
+  margin allows, at least 1.0 ps in F25 and 2.0 ps in F22.
 - Mode func cuts hold to the 5,001 SI pins (specification 15.2). The
   requirement of no false path among clk, clk_h and clk_q does not name this
   case: the cut is hold only, removes no path that stores data, rests on the
@@ -200,8 +238,8 @@ or weak. Those that concern the layout hold for both grades unless noted.
 - Output arcs of the timing models are scalars at 10 fF, the latest delay in
   the SS model and the earliest in the FF model. The reset pins keep the
   arcs of `write_timing_model`, which the model comparison does not judge.
-- The clk_q tree's worst clock-path slew is 136.5 ps at SS and 147.8 ps at
-  FF at the input of one leaf buffer (`clkbuf_leaf_2_clk_q/A`). No limit
+- The clk_q tree's worst clock-path slew is 130.1 ps at SS and 139.3 ps at
+  FF at the input of one leaf buffer (`clkbuf_leaf_2_clk_q/A`, run F25). No limit
   applies there, and sign-off's clock slew at the registers passes.
 - The placed-database gate accepts the second clock that OpenSTA's clock
   network gives the clk_core registers in mode shift only behind the clk
@@ -239,7 +277,8 @@ placed-database gate, early sign-off of the placed database, and the
 floorplan and scan targets. Coverage and mutants run for the 800 MHz grade
 only, since both grades share RTL and bench. `.ci/run` installs what it
 needs and calls it. In a clean clone with an empty HOME it passed in
-23 min (12 passed, commit 7a2e49e).
+23 min (12 passed, commit 7a2e49e), and in 28 min at lowest priority beside
+two layout runs (12 passed, commit 88e2b7e).
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
@@ -251,9 +290,10 @@ timing model with the routed block). The flow reached GDS in 2 h 29 min
 and 2 h 27 min on 8 threads for each grade side by side (runs F23 and F24),
 of which each of the two detailed routes of the whole layout (the first and
 that of the routed hold stage) takes 45 to 55 minutes, and sign-off and the
-scripts take about 38 minutes more. The
-machine's memory (47 GB) holds two detailed routes or two sign-off runs at
-once, but not four sign-off runs. It is not part of CI. `make handoff` builds the views alone from the final
+scripts take about 38 minutes more. In run F25 the same steps took 3 h
+22 min to GDS, each detailed route about 1 h 19 min. The machine's memory
+(47 GB) holds two detailed routes or two sign-off runs at once, but not a
+detailed route beside two sign-off runs (run F26) nor four sign-off runs. It is not part of CI. `make handoff` builds the views alone from the final
 database, into `build/handoff/`. With `GRADE=900` every one of these
 targets builds and signs off the 900 MHz grade instead, in `build/flow_900/`
 and `build/handoff_900/` with `signoff/ofmt_900.toml`, so the two grades
