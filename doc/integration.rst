@@ -12,15 +12,15 @@ the fetch DMA at its west edge, hands raster lines to the display engine at
 its east edge, and has its control port, clocks, resets and test pins on the
 south edge. It runs from one 800 MHz clock, ``clk``, and makes clk_h and clk_q
 from it on the block. The row buffer macros stand along the north edge, which
-has no pin. The figures below come from run F21, the release 1.2 build of the
-800 MHz grade that record F19 describes, from the sign-off of its final
+has no pin. The figures below come from run F27, the release 1.3 build of the
+800 MHz grade that record F27 describes, from the sign-off of its final
 database and from the project's checks on it, unless another source is
 named.
 
 1. Pins
 =======
 
-The abstract of run F21 gives a die of 206.496 x 163.080 um (33,675.4 um2),
+The abstract of run F27 gives a die of 206.496 x 163.080 um (33,675.4 um2),
 with its origin at the lower-left corner. The core is inset by 2.16 um on
 every side. Each signal pin is a 0.024 x 0.084 um rectangle at the die edge,
 on M4 at the west and east edges and on M5 at the south edge. The 394 signal
@@ -33,27 +33,32 @@ Edge   Layer Ports                                        Span along edge (um)
 West   M4    ``s_axis_tdata[127:0]``, ``s_axis_tvalid``,  y 46.176 to 58.776
              ``s_axis_tready``, ``s_axis_tlast``,
              ``s_axis_tuser``
-East   M4    ``pix_data[127:0]``, ``pix_valid``,          y 60.768 to 159.384
+East   M4    ``pix_data[127:0]``, ``pix_valid``,          y 58.368 to 158.808
              ``pix_ready``, ``pix_sof``, ``pix_eol``
-South  M5    ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, x 12.576 to 41.976
+South  M5    ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, x 12.576 to 35.832
              ``s_axil_awready``, ``s_axil_wdata[31:0]``,
              ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
              ``s_axil_wready``, ``s_axil_bvalid``,
              ``s_axil_bready``
-South  M5    ``s_axil_bresp[1:0]``                        x 86.112 to 86.232
+South  M5    ``s_axil_bresp[1:0]``                        x 20.544 and 86.208
 South  M5    ``scan_clk``, ``rst_h_n``, ``rst_q_n``,      x 87.264 to 87.864
              ``rst_n``, ``test_mode``, ``div_align``,
              ``scan_en``, in that order from west
 South  M5    ``clk``                                      x 102.240 to 102.264
-South  M5    ``scan_in[7:0]``, ``scan_out[7:0]``          x 105.312 to 106.968
-South  M5    ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, x 120.288 to 125.016
+South  M5    ``scan_in[7:0]``, ``scan_out[7:0]``          x 105.312 to 119.256
+South  M5    ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, x 120.288 to 203.736
              ``s_axil_arready``, ``s_axil_rdata[31:0]``,
              ``s_axil_rresp[1:0]``, ``s_axil_rvalid``,
              ``s_axil_rready``
 ====== ===== ============================================ =======================
 
 The sides and the order along the south edge agree with the flow's pin
-constraints. The coded input enters above the context RAM, and ``clk`` lies
+constraints, which give each group a region of its edge and leave the
+place within it to the pin placer. The outputs that the block ties low,
+``s_axil_bresp[1:0]``, ``s_axil_rresp[1:0]`` and ``s_axil_rdata[31:16]``,
+are spread over their regions; the other pins of the read side lie within
+x 120.288 to 124.152. The 900 MHz grade's abstract (run F28) places every
+pin at the same spot. The coded input enters above the context RAM, and ``clk`` lies
 within 1 um of the core's centre line (x 103.248). The write side of the
 control port lies west of the test and reset pins and the read side east of
 the scan pins. The abstract marks ``clk`` and ``scan_clk`` as signal pins
@@ -67,8 +72,8 @@ the scan pins. The abstract marks ``clk`` and ``scan_clk`` as signal pins
 
 ``clk`` comes from the SoC PLL branch to the south pin. The divider, two flops
 clocked by ``clk``, sits beside the pin and makes clk_h (clk / 2, 400 MHz) and
-clk_q (clk / 4, 200 MHz), each with 50% duty. In run F21, ``clk`` reaches the
-divider flops 25.0 ps after the pin at SS and 15.0 ps after it at FF. No
+clk_q (clk / 4, 200 MHz), each with 50% duty. In run F27, ``clk`` reaches the
+divider flops 25.2 ps after the pin at SS and 15.2 ps after it at FF. No
 divided clock leaves the block. The fetch DMA, the fabric and the display
 engine divide the same branch in dividers of their own, which the
 ``div_align`` pulse aligns with the block's.
@@ -121,27 +126,27 @@ and the block resumes where it stopped.
 
 The insertion delays from the clock pin are listed in the following table,
 as the project's clock report measured them on the routed layout and
-parasitics of run F21. Minimum and maximum are taken over the sinks of each
+parasitics of run F27. Minimum and maximum are taken over the sinks of each
 tree, with the nine macro clock pins counted in clk_h. In mode shift
 ``scan_clk`` drives all three trees.
 
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
 ===== ======== ====== ====== ====== ====== ====== ======= =======
-func  clk      350    292.3  327.7  185.9  214.1  35.4    28.2
-func  clk_h    420    290.5  344.0  180.8  220.4  53.5    39.6
-func  clk_q    420    288.8  321.1  182.8  222.2  32.2    39.4
-shift clk      \-     305.1  340.5  191.3  219.5  35.4    28.2
-shift clk_h    \-     322.5  376.0  198.5  238.1  53.5    39.6
-shift clk_q    \-     321.6  353.9  200.4  239.7  32.2    39.4
+func  clk      350    292.8  320.5  183.8  211.9  27.7    28.1
+func  clk_h    420    294.0  354.7  182.4  229.6  60.7    47.3
+func  clk_q    420    307.7  346.7  194.4  233.5  39.0    39.1
+shift clk      \-     306.6  334.4  189.9  217.9  27.7    28.1
+shift clk_h    \-     301.4  362.1  185.8  233.0  60.7    47.3
+shift clk_q    \-     315.3  354.3  197.5  236.6  39.0    39.1
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 
 All values are in ps. The skew limit is 80 ps in every tree. The macro
 clock pins lie 32 to 40 ps ahead of the mean register arrival of clk_h at SS
-and 22 to 28 ps ahead at FF, as the clock tree plan intends (the block
-specification, section 12). At TT in mode func the trees reach 249.9 ps
-(clk), 262.1 ps (clk_h) and 254.4 ps (clk_q), with skews of 25.4, 43.4 and
-35.7 ps, and in mode shift 258.3, 286.5 and 279.2 ps. The neighbours' trees
+and 23 to 29 ps ahead at FF, as the clock tree plan intends (the block
+specification, section 12). At TT in mode func the trees reach 248.0 ps
+(clk), 271.7 ps (clk_h) and 269.6 ps (clk_q), with skews of 25.7, 50.8 and
+36.3 ps, and in mode shift 257.2, 277.9 and 275.8 ps. The neighbours' trees
 must match these latencies within the skew that their port budgets leave.
 
 2.4 Test mode
@@ -224,8 +229,9 @@ tester drives and strobes every functional pin against ``scan_clk`` with the
 2.00 ns budget of the scan ports. The constraints drive every input from a
 BUFx4_ASAP7_75t_R and load every output with 10 fF. In the hand-off
 constraints each port delay names as its reference the clock pin of the
-register nearest its clock's mean arrival. The sign-off of run F21 found the
-port registers within 34.1 ps of that mean.
+register nearest its clock's mean arrival. The sign-off of run F27 found the
+port registers within 21.9 ps of that mean in mode func and within 24.0 ps
+in mode shift.
 
 5. Hand-off timing models
 =========================
@@ -259,7 +265,7 @@ serves setup and the FF model hold.
 ``make model-check-SS`` and ``make model-check-FF`` put each model into a
 wrapper with the budgets of section 4 and these multicycle paths, and
 compare every port's worst setup and hold slack with the routed block's. On
-run F21's layout all 339 ports with arcs agreed within 2 ps, or erred on the
+run F27's layout all 339 ports with arcs agreed within 2 ps, or erred on the
 pessimistic side, at both corners. In this view the budgets count from the clk edge at the block's pin, so the hold
 slack of an input is negative by about the block's insertion delay. The
 top's own tree, balanced to the insertion delays of section 2.3, supplies
@@ -271,24 +277,24 @@ that latency to the neighbours' registers.
 The routed block keeps 10 ps of hold slack over the 8 ps hold uncertainty
 in both modes and at every corner (the block specification, section 12), and
 sign-off fails below it. The worst hold slack of each grade and mode lies at
-FF. It is listed in the following table for release 1.2 (runs F21 and F22)
-and release 1.1 (runs F10 and F14), with the room that release 1.2 leaves
-above the margin.
+FF. It is listed in the following table for the builds of the current RTL
+(runs F27 and F28), release 1.2 (runs F21 and F22) and release 1.1 (runs
+F10 and F14), with the room that the current builds leave above the margin.
 
-======== ====== ============ ============ =============
-Grade    Mode   Release 1.1  Release 1.2  Above 10 ps
-======== ====== ============ ============ =============
-800 MHz  func   +18.1 ps     +12.2 ps     2.2 ps
-800 MHz  shift  +17.4 ps     +11.8 ps     1.8 ps
-900 MHz  func   +14.1 ps     +11.7 ps     1.7 ps
-900 MHz  shift  +14.1 ps     +11.3 ps     1.3 ps
-======== ====== ============ ============ =============
+======== ====== ============ ============ ============ =============
+Grade    Mode   Release 1.1  Release 1.2  F27, F28     Above 10 ps
+======== ====== ============ ============ ============ =============
+800 MHz  func   +18.1 ps     +12.2 ps     +12.5 ps     2.5 ps
+800 MHz  shift  +17.4 ps     +11.8 ps     +12.3 ps     2.3 ps
+900 MHz  func   +14.1 ps     +11.7 ps     +12.5 ps     2.5 ps
+900 MHz  shift  +14.1 ps     +11.3 ps     +12.1 ps     2.1 ps
+======== ====== ============ ============ ============ =============
 
-Release 1.2 repairs hold to smaller margins and with far fewer buffers (the
-block specification, section 15). The block therefore leaves a top only 1.3
-to 2.2 ps of hold slack above the margin, against 4.1 to 8.1 ps in release
-1.1. At SS the worst hold slack is +27.2 ps in run F21 (mode shift) and
-+30.6 ps in run F22 (mode func). The margin covers flat timing at the top,
+Since release 1.2 hold is repaired to smaller margins and with far fewer
+buffers (the block specification, section 15). The block therefore leaves a
+top only 2.1 to 2.5 ps of hold slack above the margin, against 4.1 to 8.1 ps
+in release 1.1. At SS the worst hold slack is +27.7 ps in run F27 (mode
+shift) and +32.8 ps in run F28 (mode shift). The margin covers flat timing at the top,
 which extracts the block's wires again and drives its ports from the top's
 own cells. A top whose wire delays may differ from the block's
 extraction by more than 10% beyond the 5% derate, or that drives the block's
@@ -317,7 +323,7 @@ M9       1.6        40        chip grid, block supply pins
 
 The supply pins are the vertical M9 straps listed in the following table,
 each 1.600 um wide and running from y 2.151 to 160.929 um, as the abstract
-of run F21 gives them. The VDD and VSS straps stand 20 um apart.
+of run F27 gives them. The VDD and VSS straps stand 20 um apart.
 
 ====== ======= ===================================================
 Net    Straps  Left edge x (um)
@@ -333,15 +339,15 @@ each rail, with the supplies held ideal there. The power comes from the
 testbench's sustained workload at the typical corner (0.70 V), with glitch
 power left out. Each 256x128 macro is taken as active at 1.5 mW and the
 256x32 macro at 0.4 mW, added to what their Liberty views give. The results
-of run F21 are listed in the following table.
+of run F27 are listed in the following table.
 
 =================================== ================== ===========
-Figure                              Run F21            Limit
+Figure                              Run F27            Limit
 =================================== ================== ===========
 Power, sustained workload           29.1 mW            \-
 Macros' part of it (estimate)       23.3 mW            \-
-Static IR drop, VDD                 1.63% (11.4 mV)    3%
-Static IR drop, VSS                 0.69% (4.8 mV)     3%
+Static IR drop, VDD                 1.64% (11.5 mV)    3%
+Static IR drop, VSS                 0.70% (4.9 mV)     3%
 =================================== ================== ===========
 
 The macros' 23.3 mW is 10.9 mW from their typical Liberty views and 12.4 mW
@@ -377,13 +383,13 @@ libraries, because with both corners loaded every model gets the slow
 corner's clock-to-output delays. ASAP7 has one set of extraction rules, so
 the two SPEF files are the same. The GDS places the nine macros as
 references to cells that it does not define, because the kit's SRAM macros
-are abstracts with no layout. The DRC and LVS of run F21 took them as their
+are abstracts with no layout. The DRC and LVS of run F27 took them as their
 LEF pins. The abstract obstructs every layer from M1 to M9 over the die.
 
 The SDC of mode func does not time hold at the scan input (SI) of any scan
 flop. In mode func ``scan_en`` is held at 0, so every scan flop stores D and
 a value at SI is never stored (the block specification, section 15.2). Setup
-at SI stays timed. In the written files of runs F21 and F22 this cut and the
+at SI stays timed. In the written files of runs F27 and F28 this cut and the
 hold cut at the ``scan_out`` ports form one command, which begins with the
 following lines.
 
@@ -412,15 +418,12 @@ an estimate. The following figures rest on these models and are estimates.
   at every corner and in both modes. These are the row buffer writes and
   reads and the context RAM accesses.
 * The macros' 23.3 mW of the 29.1 mW workload power (section 7).
-* The static IR drop of 1.63% on VDD and 0.69% on VSS, which that power
+* The static IR drop of 1.64% on VDD and 0.70% on VSS, which that power
   feeds.
 
-In run F21 the worst setup path (+119.0 ps at SS) and the worst hold path of
-mode shift (section 6) touch no macro. The worst hold path of mode func at FF
-(+12.2 ps) ends at a data input of a row buffer macro (``wd_in[116]`` of
-``u_rowbuf.u_rowbuf_b1_l2.u_macro``), so that figure is an estimate. In run
-F22 the worst setup path and the worst hold paths of both modes touch no
-macro.
+In runs F27 and F28 the worst setup path (+141.3 ps and +54.0 ps at SS, an
+engine's bit-plane loop) and the worst hold paths of both modes at FF
+(section 6) touch no macro.
 
 10. The 900 MHz grade
 =====================
@@ -430,48 +433,53 @@ resets, power grid, hold margin and multicycle paths, at the clocks of the
 block specification, section 14 (clk 1.111 ns, clk_h 2.222 ns, clk_q
 4.444 ns). ``make handoff GRADE=900`` writes its views into
 ``build/handoff_900/`` under the names of section 8. The grade's figures
-come from run F22, its release 1.2 build, and from the sign-off of that
-build's final database, unless another run is named. Its insertion delays
-are listed in the following table, as the project's clock report measured
-them on the routed layout and parasitics of run F22, in the form of
-section 2.3.
+come from run F28, its build of the current RTL (record F27), and from the
+sign-off of that build's final database, unless another run is named. Its
+insertion delays are listed in the following table, as the project's clock
+report measured them on the routed layout and parasitics of run F28, in
+the form of section 2.3.
 
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
 ===== ======== ====== ====== ====== ====== ====== ======= =======
-func  clk      350    294.7  331.5  186.0  213.6  36.9    27.7
-func  clk_h    420    294.2  351.2  182.2  226.4  57.0    44.2
-func  clk_q    420    283.2  324.4  178.7  225.4  41.2    46.7
-shift clk      \-     308.1  345.0  191.7  219.4  36.9    27.7
-shift clk_h    \-     296.7  353.7  183.3  227.5  57.0    44.2
-shift clk_q    \-     315.3  356.5  196.0  242.7  41.2    46.7
+func  clk      350    290.3  321.4  183.5  215.2  31.1    31.8
+func  clk_h    420    283.5  366.2  176.2  247.8  82.7    71.6
+func  clk_q    420    289.7  322.1  183.4  221.8  32.3    38.4
+shift clk      \-     305.7  336.8  190.1  221.9  31.1    31.8
+shift clk_h    \-     289.4  372.1  178.7  250.3  82.7    71.6
+shift clk_q    \-     322.3  354.6  200.8  239.1  32.3    38.4
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 
-At TT in mode func the trees reach 251.9 ps (clk), 268.9 ps (clk_h) and
-257.5 ps (clk_q), and the macro clock pins lie 34 to 42 ps ahead of the mean
-register arrival of clk_h at SS and 23 to 30 ps ahead at FF. The worst hold
-slack of run F22, in mode shift at FF, lies 1.3 ps above the margin
-(section 6), which is 0.5 ps less than in the 800 MHz grade. Both timing
-models of the grade agreed with its routed block within 2 ps, or erred on
-the pessimistic side, at all 339 ports.
+The clk_h skew at SS is over the 80 ps limit of the block specification,
+section 12, so this grade of the current RTL is not signed off (section
+11). The macro clock pins lie 42 to 52 ps ahead of the mean register
+arrival of clk_h at SS and 32 to 39 ps ahead at FF, and the latest clk_h
+register, ``u_in_skid.main_data[104]``, 30.6 ps behind it at SS. At TT in mode func the trees reach 251.0 ps (clk), 286.5 ps (clk_h)
+and 254.7 ps (clk_q). The worst hold slack of run F28, in mode shift at FF,
+lies 2.1 ps above the margin (section 6). Both timing models of the grade
+agreed with its routed block within 2 ps, or erred on the pessimistic
+side, at all 339 ports.
 
 11. Open items
 ==============
 
 The following points concern integration and are open.
 
-* The views with the arcs of section 5 come from release 1.2, run F21 for
-  the 800 MHz grade and run F22 for the 900 MHz grade. They have been
-  compared with the routed block only, by the model check of section 5.
+* The figures of this document come from runs F27 and F28, the builds of
+  the current RTL, which no release holds yet. The 800 MHz grade (F27)
+  meets every target; the 900 MHz grade (F28) misses the clk_h skew target
+  (section 10). Release 1.2 (runs F21 and F22) is the last release of both
+  grades. Its views have the same ports, outline, grid and budgets, but
+  the pin placer put some pins elsewhere along their regions than the
+  spans of section 1, which are those of F27 and F28.
+* The views with the arcs of section 5 have been compared with the routed
+  block only, by the model check of section 5.
 * Release 1.2 has two faults of the status registers, which commit dfc3bdc
   mends (the interface specification, section 6). SURFACES can miss a
   surface whose last beat is taken as a reset of clk or clk_q alone begins,
   and STATUS.BUSY can read 0 for one clk_h cycle while a tile is in flight.
-  The 800 MHz grade of that commit is laid out (run F25, with the pins,
-  outline and grid of this document and the figures of its record) but not
-  yet released, and the 900 MHz grade is not yet laid out. On release 1.2
-  software should see BUSY 0 in two successive reads before it takes the
-  block as idle.
+  On release 1.2 software should see BUSY 0 in two successive reads before
+  it takes the block as idle.
 * The hand-off views have not been read at a top, and no flat timing of the
   block within a top has been run. The hold margin of section 6 rests on the
   sensitivities measured on the block alone, on the layout of run F07.

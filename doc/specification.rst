@@ -486,22 +486,22 @@ Clock gates are ICG cells with their test enable tied to ``scan_en``.
 The engine count was set after the first synthesis to the value from 3 to 6
 whose placed cell count came nearest 48,000, which gave four engines (record
 R01). That count included the hold buffers of the first builds. With the
-hold repair of section 15 the placed size is about 42,800 cells in the
-800 MHz grade and 42,300 in the 900 MHz grade, and the engine count stays
-four. The measured composition of the release 1.2 builds is listed in the
-following table (runs F21 and F22).
+hold repair of section 15 the placed size is about 42,100 cells in the
+800 MHz grade and 42,700 in the 900 MHz grade, and the engine count stays
+four. The measured composition of the builds of the current RTL is listed
+in the following table (runs F27 and F28).
 
 =================== ========== ========== ===================
 Origin              800 MHz    900 MHz    Area, 800 MHz (um2)
 =================== ========== ========== ===================
-Synthesis           33,171     33,169     3,269.6
+Synthesis           33,018     33,018     3,245.8
 Scan flops          5,001      5,001      1,822.9
 Port buffers        339        339        25.5
-Clock tree          258        255        69.0
-Timing repair       2,141      2,210      228.0
-Hold buffers        1,764      1,238      128.6
-Delay cells         117        53         8.9
-Total               42,791     42,265     5,552.4
+Clock tree          251        255        67.2
+Timing repair       2,100      2,221      221.3
+Hold buffers        1,229      1,736      89.6
+Delay cells         138        91         10.4
+Total               42,076     42,661     5,482.8
 =================== ========== ========== ===================
 
 Delay cells are those on the scan and tester inputs and in the clock paths,
@@ -928,14 +928,15 @@ item.
 15.7 Outcome
 ------------
 
-Release 1.2 carries all of this section in both grades (runs F21 and F22,
-record F19). Built again by ``make signoff`` from empty build folders at
-the release commit (runs F23 and F24, record F23), it gave the same
-figures. The hold buffers fell from 9,594 to 1,764 in the 800 MHz
-grade and from 9,868 to 1,238 in the 900 MHz grade, and the placed cells
-from 50,571 to 42,791 and from 50,977 to 42,265. In the 800 MHz grade 4,821
-of the 4,993 scan hops now lie within one clock leaf, against 2,519, and 30
-carry a hold buffer. Both grades keep every sign-off target. The worst hold
-is +11.8 ps and +11.3 ps, in mode shift at FF, so the block leaves a top
-1.3 to 1.8 ps above the 10 ps margin, against 4 to 7 ps in release 1.1.
+This section was first carried out in release 1.2 (runs F21 and F22,
+record F19, built again by runs F23 and F24). The builds of the current RTL
+(runs F27 and F28, record F27) carry all of it. Their hold buffers are
+1,229 in the 800 MHz grade and 1,736 in the 900 MHz grade, against 9,594
+and 9,868 in release 1.1, and their placed cells 42,076 and 42,661, against
+50,571 and 50,977. In the 800 MHz grade 4,822 of the 4,993 scan hops lie
+within one clock leaf, against 2,519 in release 1.1. Both grades keep every
+hold target. The worst hold is +12.3 ps and +12.1 ps, in mode shift at FF,
+so the block leaves a top 2.1 to 2.3 ps above the 10 ps margin, against 4
+to 7 ps in release 1.1. The 900 MHz grade's build misses the clk_h skew
+target of section 12 (82.7 ps at SS), which the hold repair does not set.
 The planned size of section 10 is corrected to the measured figure.

@@ -66,6 +66,9 @@ F25     dfc3bdc  GDS, make signoff  +141     0      +12.3  0          0     5,48
 F26     dfc3bdc  routed hold stage, \-       \-     \-     \-         \-    \-         \-
                  900 MHz, killed
                  for memory
+F27     cc876a2  GDS, make signoff  +141     0      +12.3  0          0     5,483      42,076
+F28     cc876a2  GDS, make signoff, +54      0      +12.1  0          0     5,527      42,661
+                 900 MHz
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -78,6 +81,9 @@ is faulty at three registers (record F17). F21 and F22 are release 1.2
 release commit and gave the same figures (record F23). F25 and F26 are the
 builds of commit dfc3bdc, which mends SURFACES and BUSY; the kernel killed
 F26 for memory in the detailed route of its routed hold stage (record F25).
+F27 and F28 built both grades of that RTL again from empty build folders at
+commit cc876a2; F27's layout equals F25's, and F28's clk_h skew misses the
+80 ps target at SS (record F27).
 
 2. Sign-off runs
 ================
@@ -213,6 +219,21 @@ S50     dfc3bdc  full run with --record,    PASS, 28 checks, runs/signoff.csv ro
                  F25                        ofmt written (record F25)
 S51     8fe3a1e  full run with --release,   PASS, 29 checks, nothing pending; 800 MHz
                  F25                        grade of the mended RTL (record F25)
+S52     cc876a2  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv, and 17 of 17 project
+                 (F27)                      checks (record F27)
+S53     cc876a2  full run of ofmt_900 from  FAIL only on the record (excepted
+                 make signoff GRADE=900 in  endpoints, setup slack, wire length
+                 a clean clone (F28)        against release 1.2's rows); 14 of 16
+                                            project scripts passed, clock_report
+                                            at SS failed in both modes (record F27)
+S54     cc876a2  full run of ofmt_900 with  PASS, 28 checks, runs/signoff.csv rows
+                 --record, F28              of ofmt_900 written (record F27)
+S55     964c8a9  full run of ofmt_900 with  PASS, 29 checks, nothing pending; the
+                 --release, F28             grade's clock report still fails (record
+                                            F27)
+S56     964c8a9  full run with --release,   PASS, 29 checks, nothing pending; 800 MHz
+                 F27                        grade of the mended RTL (record F27)
 ======= ======== ========================== ==========================================
 
 3. Own checks
