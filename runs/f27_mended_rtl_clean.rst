@@ -239,8 +239,7 @@ again as well.
 ``make signoff GRADE=900`` has not run in a clean clone of commit
 964c8a9, which holds the rows that S54 wrote; S55 judged F28 against them
 with ``--release``. The hand-off views of both builds were written and
-model-checked by ``make signoff`` and are not kept in the repository. CI
-was not run at the commits of this record, which change records,
-documents and rows of ``runs/signoff.csv`` only; the last CI run with the
-same RTL, bench, constraints and flow passed at commit 88e2b7e (record
-F25).
+model-checked by ``make signoff`` and are not kept in the repository.
+
+CI (``.ci/run``) passed in a clean clone of commit 56affe1 with an empty
+HOME, alone on the machine: 12 passed, 0 failed, in 28 min.

@@ -50,8 +50,7 @@ folders, side by side (runs F27 and F28, record F27):
 F27's layout equals that of run F25, the first build of the mended RTL:
 the DEF written from both final databases and the netlists are the same,
 and the parasitics differ only in their date. CI passed in a clean clone
-of commit 88e2b7e, whose RTL, bench, constraints and flow equal the current
-ones (12 passed).
+of commit 56affe1 with an empty HOME (12 passed, 28 min).
 
 Releases, each with its record in `runs/`:
 
@@ -76,8 +75,7 @@ Each figure names its run (records in `runs/`). F27 is this grade's build
 of commit cc876a2, the RTL of dfc3bdc (record F27), S52 the sign-off
 inside its `make signoff`, with the project's scripts beside it, and S56
 `signoff run --release` on the same build at commit 964c8a9. The CI run is
-that of commit 88e2b7e, whose RTL, bench, constraints and flow equal the
-current ones.
+that of commit 56affe1.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -95,8 +93,8 @@ current ones.
 | SLVT share of cells | <= 32% | 14.33% | S52 | met |
 | Static IR drop per rail | <= 3% | 1.64% VDD, feed points on M9 at 40 um | S52 | met |
 | Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | S52 | met |
-| Starting utilization | 53% | 52.81% (53.29% with taps) | CI, 88e2b7e | met |
-| Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 88e2b7e | met |
+| Starting utilization | 53% | 52.81% (53.29% with taps) | CI, 56affe1 | met |
+| Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 56affe1 | met |
 | Placed cells | about 42,100 (specification 10, corrected from 48,000) | 42,076, ENGINES = 4, of them 1,229 hold buffers (9,594 in release 1.1) | F27 | met |
 | Hold buffers | at most half of release 1.1's 9,594 | 1,229 (89.6 um2), 13% | F27 | met |
 | DRC, LVS | clean | both pass | S52 | met |
@@ -257,8 +255,8 @@ placed-database gate, early sign-off of the placed database, and the
 floorplan and scan targets. Coverage and mutants run for the 800 MHz grade
 only, since both grades share RTL and bench. `.ci/run` installs what it
 needs and calls it. In a clean clone with an empty HOME it passed in
-23 min (12 passed, commit 7a2e49e), and in 28 min at lowest priority beside
-two layout runs (12 passed, commit 88e2b7e).
+23 min (12 passed, commit 7a2e49e), and in 28 min (12 passed, commit
+56affe1).
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the
 hand-off views, and runs the full sign-off with the project's own scripts
