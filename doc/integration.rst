@@ -12,10 +12,11 @@ the fetch DMA at its west edge, hands raster lines to the display engine at
 its east edge, and has its control port, clocks, resets and test pins on the
 south edge. It runs from one 800 MHz clock, ``clk``, and makes clk_h and clk_q
 from it on the block. The row buffer macros stand along the north edge, which
-has no pin. The figures below come from run F27, the release 1.3 build of the
-800 MHz grade that record F27 describes, from the sign-off of its final
-database and from the project's checks on it, unless another source is
-named.
+has no pin. The figures below come from run F27, the 800 MHz grade's build of commit
+cc876a2 (the current RTL) by ``make signoff`` in a clean clone, which
+record F27 describes and which no release holds yet, from the sign-off of
+its final database and from the project's checks on it, unless another
+source is named.
 
 1. Pins
 =======

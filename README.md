@@ -9,7 +9,9 @@ clock, with two clocks divided on the block (clk_h at 400 MHz, clk_q at
 200 MHz), a scan shift mode, and nine SRAM macros (a context RAM and an
 eight-macro double-buffered row buffer). A 900 MHz speed grade of the same
 RTL, macros, outline and floorplan (clk_h 450 MHz, clk_q 225 MHz) is built
-and signed off beside it (specification 14).
+beside it (specification 14). It was last signed off at release 1.2; its
+build of the current RTL misses the clk_h skew target and is not signed
+off (below).
 
 ![Routed layout](doc/images/layout.png)
 
@@ -158,8 +160,9 @@ target is judged by the project's clock report.
 
 ## Open items
 
-`signoff/pending` is empty for both grades. The following points remain open
-or weak. Those that concern the layout hold for both grades unless noted.
+`signoff/pending` lists the 900 MHz grade's clock report at SS in both
+modes (run F28); nothing is pending for the 800 MHz grade. The following
+points remain open or weak. Those that concern the layout hold for both grades unless noted.
 
 - The 900 MHz grade of the mended RTL misses the skew target: in run F28
   the clk_h skew with the macros counted is 82.7 ps at SS in both modes,
