@@ -121,11 +121,13 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
                                  -apply_ndr none
 
 # Clock plan: root cells near the clk pin (um), macro clock pins from
-# MACRO_CLOCK_LEAD ahead of their registers to MACRO_CLOCK_LAG behind, divided
-# trees behind clk at crossings (ps)
+# MACRO_CLOCK_LEAD ahead of their registers to MACRO_CLOCK_LAG behind (a pin
+# further ahead gets MACRO_DELAY_CELL delays), divided trees behind clk at
+# crossings (ps)
 export CLOCK_ROOT_RADIUS       = 10
-export MACRO_CLOCK_LEAD        = 50
+export MACRO_CLOCK_LEAD        = 40
 export MACRO_CLOCK_LAG         = 0
+export MACRO_DELAY_CELL        = BUFx2_ASAP7_75t_SL
 export CROSSING_OFFSET         = 30
 export CROSSING_TOLERANCE      = 10
 export CLOCK_ROOT_CELL         = BUFx16f_ASAP7_75t_SL

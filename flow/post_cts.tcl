@@ -205,18 +205,35 @@ foreach record $::macro_clock_pins {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  lappend macros [list $iterm $mux $net]
+  lappend macros [list $iterm $mux $net $buffer]
 }
 global_connect
 estimate_parasitics -placement
 
+# A pin that lies more than MACRO_CLOCK_LEAD ahead of the mean of its tree's
+# registers gets delay cells (MACRO_DELAY_CELL, about 18 ps each at SS) ahead
+# of its buffer, one at a time, until it lies within that lead. Where a tree
+# builder puts its registers far behind the level that the buffer hangs on,
+# the pins would otherwise stretch the skew that counts them: 52 ps ahead on
+# the 900 MHz grade's routed layout of run F28, 82.7 ps of clk_h skew at SS.
+# The registers' mean does not move, since no register clock changes.
 set report [report_file clock_tree.rpt]
-puts $report [format "%-44s %-32s %9s %12s" "macro pin" "tree net" arrival "vs registers"]
+puts $report [format "%-44s %-32s %9s %12s %6s" "macro pin" "tree net" arrival "vs registers" delays]
 foreach macro $macros {
-  lassign $macro iterm mux net
-  set offset [expr { [late_arrival $iterm] - [mean [register_arrivals $mux]] }]
-  set line [format "%-44s %-32s %9.1f %+12.1f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-    [$net getName] [late_arrival $iterm] $offset]
+  lassign $macro iterm mux net buffer
+  set register_mean [mean [register_arrivals $mux]]
+  set delays 0
+  while { [late_arrival $iterm] - $register_mean < -$::env(MACRO_CLOCK_LEAD) && $delays < $::env(CLOCK_DELAY_LIMIT) } {
+    set input [$buffer findITerm A]
+    lassign [iterm_centre $input] x y
+    insert_buffer -buffer_cell $::env(MACRO_DELAY_CELL) -load_pins [iterm_pin $input] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name clock_delay -net_name clock_delay_net
+    estimate_parasitics -placement
+    incr delays
+  }
+  set offset [expr { [late_arrival $iterm] - $register_mean }]
+  set line [format "%-44s %-32s %9.1f %+12.1f %6d" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+    [$net getName] [late_arrival $iterm] $offset $delays]
   puts $report $line
   puts "macro clock: $line"
   if { $offset > $::env(MACRO_CLOCK_LAG) || $offset < -$::env(MACRO_CLOCK_LEAD) } {
