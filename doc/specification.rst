@@ -591,15 +591,14 @@ are routed at double spacing but minimum width, because the kit's width
 tables allow no width between the minimum and five times it. A register that
 the tree builder leaves on a trunk gets a leaf buffer of its own when its
 clock slew at SS exceeds 50 ps. The row buffer and context RAM clock pins
-hang one level above the clk_h leaf buffers, so they are clocked 20 to 40 ps
-ahead of the mean of the registers around them. This helps the 50 ps macro
+hang one level above the clk_h leaf buffers, so they are clocked up to 40 ps
+ahead of the mean of the clk_h registers. This helps the 50 ps macro
 input hold and the read path, while the read hold has the macro's 218 ps
 clock to output in hand. A pin that the tree stage's estimate puts more than
-40 ps ahead of the mean of the clk_h registers gets delay cells (BUFx2,
-SLVT, about 18 ps each at SS) ahead of its buffer until it lies within 40
-ps, so that a tree whose registers lie far behind the level that the pins
-hang on does not stretch the skew. The clk_h skew, macro pins counted, then
-rises to about 55 ps.
+40 ps ahead gets delay cells (BUFx2, SLVT, about 18 ps each at SS) ahead of
+its buffer until it lies within 40 ps, so that a tree whose registers lie
+far behind the level that the pins hang on does not stretch the skew. The
+clk_h skew, macro pins counted, then rises to about 55 ps.
 
 The tree is built on placement parasitics, which show every leaf near
 15 ps of slew. On the routed wires a leaf can reach the 60 ps limit on
