@@ -69,6 +69,11 @@ F26     dfc3bdc  routed hold stage, \-       \-     \-     \-         \-    \-  
 F27     cc876a2  GDS, make signoff  +141     0      +12.3  0          0     5,483      42,076
 F28     cc876a2  GDS, make signoff, +54      0      +12.1  0          0     5,527      42,661
                  900 MHz
+D5      d275c95  tree, 900 MHz      \-       \-     \-     \-         \-    \-         \-
+D6      d275c95  tree, 800 MHz      \-       \-     \-     \-         \-    \-         \-
+F29     d275c95  GDS, make signoff  +140     0      +11.2  0          0     5,493      42,224
+F30     d275c95  GDS, make signoff, +55      0      +9.7   0          0     5,556      43,019
+                 900 MHz
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -83,7 +88,10 @@ builds of commit dfc3bdc, which mends SURFACES and BUSY; the kernel killed
 F26 for memory in the detailed route of its routed hold stage (record F25).
 F27 and F28 built both grades of that RTL again from empty build folders at
 commit cc876a2; F27's layout equals F25's, and F28's clk_h skew misses the
-80 ps target at SS (record F27).
+80 ps target at SS (record F27). D5 and D6 ran the tree stage alone with
+the delayed macro clock pins of commit d275c95, on copies of F28's and
+F27's placed databases, and F29 and F30 built both grades with it from
+empty build folders (record F29).
 
 2. Sign-off runs
 ================
@@ -234,6 +242,17 @@ S55     964c8a9  full run of ofmt_900 with  PASS, 29 checks, nothing pending; th
                                             F27)
 S56     964c8a9  full run with --release,   PASS, 29 checks, nothing pending; 800 MHz
                  F27                        grade of the mended RTL (record F27)
+S57     d275c95  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv (record F29)
+                 (F29)
+S58     d275c95  full run of ofmt_900 from  FAIL on goal hold_slack_ns, +9.72 ps in
+                 make signoff in a clean    mode shift at FF against 10 ps; record
+                 clone (F30)                passes (record F29)
+S59     19da003  full run with --release,   PASS, 29 checks, nothing pending; 800 MHz
+                 F29                        grade (record F29)
+S60     19da003  full run of ofmt_900 with  stopped after LVS, since S58 had failed
+                 --release, F30             the hold goal on the same build (record
+                                            F29)
 ======= ======== ========================== ==========================================
 
 3. Own checks

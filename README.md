@@ -10,49 +10,48 @@ clock, with two clocks divided on the block (clk_h at 400 MHz, clk_q at
 eight-macro double-buffered row buffer). A 900 MHz speed grade of the same
 RTL, macros, outline and floorplan (clk_h 450 MHz, clk_q 225 MHz) is built
 beside it (specification 14). It was last signed off at release 1.2; its
-build of the current RTL misses the clk_h skew target and is not signed
-off (below).
+build of the current RTL misses the hold margin by 0.28 ps and is not
+signed off (below).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed design of run F27 (800 MHz grade, commit
-cc876a2, the RTL of commit dfc3bdc): the row buffer row flush with the
-north edge in facing pairs, the context RAM at the west edge, the logic in
-the south band, and the signal wiring on M3 to M7. It was made with
-`IMAGE_STYLE=routed IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the
-final database. The routed 900 MHz grade of run F28 (same commit) is in
+The picture shows the routed design of run F29 (800 MHz grade, commit
+d275c95): the row buffer row flush with the north edge in facing pairs, the
+context RAM at the west edge, the logic in the south band, and the signal
+wiring on M3 to M7. It was made with `IMAGE_STYLE=routed
+IMAGE_RESOLUTION=0.4` by `flow/image.tcl` from the final database. The
+routed 900 MHz grade of run F30 (same commit) is in
 `doc/images/layout_900.png`, made the same way, with the same outline,
 floorplan, macro placement and pins.
 
 **No release holds the current RTL yet.** Commit dfc3bdc mends two faults
-of the status registers: SURFACES now counts a surface whose last output
-beat is taken as a reset of clk or clk_q alone begins, and STATUS.BUSY
-stays 1 while a tile enters the row buffer (interface specification 6).
-The bench tests both (record F25). Both grades of that RTL were built by
-`make signoff` in clean clones of commit cc876a2, from empty build
-folders, side by side (runs F27 and F28, record F27):
+of the status registers: SURFACES counts a surface whose last output beat
+is taken as a reset of clk or clk_q alone begins, and STATUS.BUSY stays 1
+while a tile enters the row buffer (interface specification 6). The bench
+tests both (record F25). Commit d275c95 gives a macro clock pin that the
+tree stage puts more than 40 ps ahead of the clk_h registers a delay cell
+(specification 12). Both grades of that commit were built by `make
+signoff` in clean clones, from empty build folders, side by side (runs F29
+and F30, record F29):
 
-- 800 MHz grade (F27): SIGNOFF PASS with 29 checks in modes func and shift
+- 800 MHz grade (F29): SIGNOFF PASS with 29 checks in modes func and shift
   at SS, TT and FF, the 10 ps hold margin and the record included (run
-  S52), and all 16 scripts of the project passed. `signoff run --release`
-  on F27 at commit 964c8a9 gave SIGNOFF PASS with 29 checks, the record included, and nothing pending (run S56). This grade meets
-  every target.
-- 900 MHz grade (F28): the sign-off command passed 28 checks and failed
-  only the record (run S53), whose rows still held release 1.2's figures;
-  `signoff run --record` (run S54) renewed them (commit 964c8a9), and
-  `signoff run --release` on F28 at that commit gave SIGNOFF PASS with 29 checks and nothing pending (run S55).
-  But the project's clock report fails at SS in both modes: the clk_h
-  skew with the macros counted is 82.7 ps against the 80 ps limit. The
-  row buffer's clock pins lie 42 to 52 ps ahead of the mean register
-  arrival, where the plan intends about 35 ps, and the input skid buffer's
-  `main_data[104]` register is 30.6 ps behind it. The other 14 scripts
-  passed. This grade of the mended RTL therefore misses one target and is
-  not signed off (open items).
+  S57), and all 16 scripts of the project passed. `signoff run --release`
+  on F29 at commit 19da003 gave SIGNOFF PASS with 29 checks, the record
+  included, and nothing pending (run S59). This grade meets every target.
+- 900 MHz grade (F30): the clk_h skew with the macros counted fell from
+  82.7 ps (run F28) to 53.5 ps at SS, and the project's clock report
+  passes. But the sign-off command failed one goal (run S58): the hold
+  slack in mode shift at FF is +9.72 ps, 0.28 ps short of the 10 ps
+  margin, at `u_regs.height_reg[8]` from the port `s_axil_wdata[8]`. The
+  endpoint was not on the routed hold stage's lists and came out under the
+  margin after that stage's fresh detailed route. Every other check, the
+  record and all 16 scripts of the project passed. This grade is not signed off at the current RTL
+  (`signoff/pending`); release 1.2 stays its last release.
 
-F27's layout equals that of run F25, the first build of the mended RTL:
-the DEF written from both final databases and the netlists are the same,
-and the parasitics differ only in their date. CI passed in a clean clone
-of commit 56affe1 with an empty HOME (12 passed, 28 min).
+CI passed in a clean clone of commit 56affe1 with an empty HOME (12
+passed, 28 min); the flow that CI runs, up to global placement, is the
+same at commit d275c95.
 
 Releases, each with its record in `runs/`:
 
@@ -73,119 +72,102 @@ The RTL was frozen at commit 14080cb and changed at dfc3bdc
 ## Targets and results, 800 MHz grade
 
 The targets of the specification and the measured figures are listed below.
-Each figure names its run (records in `runs/`). F27 is this grade's build
-of commit cc876a2, the RTL of dfc3bdc (record F27), S52 the sign-off
-inside its `make signoff`, with the project's scripts beside it, and S56
-`signoff run --release` on the same build at commit 964c8a9. The CI run is
-that of commit 56affe1.
+Each figure names its run (records in `runs/`). F29 is this grade's build
+of commit d275c95 by `make signoff` in a clean clone (record F29), S57 the
+sign-off inside it, with the project's scripts beside it, and S59 `signoff
+run --release` on the same build. The CI run is that of commit 56affe1,
+whose flow up to global placement equals d275c95's.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S52 | met |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | S52 | met |
-| Setup, 5% OCV, both modes | >= 0 | +141.3 ps (func, SS) | S52 | met |
-| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +12.5 ps, shift +12.3 ps (FF); +27.7 ps at SS | S52 | met |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +141.3 ps at SS; hold cut only at the SI pins in mode func (specification 15.2) | S52 | met |
-| clk insertion delay | <= 350 ps | 320.5 ps at SS, 211.9 ps at FF | S52 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 354.7 ps, clk_q 346.7 ps at SS | S52 | met |
-| Skew within a domain, macros counted | <= 80 ps | 60.7 ps at SS, 47.3 ps at FF (clk_h, macro pins 32 to 40 ps early at SS) | S52 | met |
-| Divided edge against coincident clk edge | <= 80 ps | -6.9 to +50.1 ps at SS, -10.4 to +50.2 ps at FF | S52 | met |
-| Register clock slew at TT | <= 60 ps | 43.8 ps | S52 | met |
-| Signal slew | <= 0.32 ns | no pin over | S52 | met |
-| SLVT share of cells | <= 32% | 14.33% | S52 | met |
-| Static IR drop per rail | <= 3% | 1.64% VDD, feed points on M9 at 40 um | S52 | met |
-| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | S52 | met |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S57 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S57 | met |
+| Setup, 5% OCV, both modes | >= 0 | +139.6 ps (func, SS) | S57 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +11.2 ps, shift +11.5 ps (FF); +28.3 ps at SS | S57 | met |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +139.6 ps at SS; hold cut only at the SI pins in mode func (specification 15.2) | S57 | met |
+| clk insertion delay | <= 350 ps | 321.3 ps at SS, 210.4 ps at FF | F29 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 354.7 ps, clk_q 347.6 ps at SS | F29 | met |
+| Skew within a domain, macros counted | <= 80 ps | 57.1 ps at SS, 45.4 ps at FF (clk_h, macro pins 14 to 35 ps early at SS) | F29 | met |
+| Divided edge against coincident clk edge | <= 80 ps | +1.0 to +45.2 ps at SS, -8.6 to +34.8 ps at FF | F29 | met |
+| Register clock slew at TT | <= 60 ps | 42.5 ps | S57 | met |
+| Signal slew | <= 0.32 ns | no pin over | S57 | met |
+| SLVT share of cells | <= 32% | 14.30% | F29 | met |
+| Static IR drop per rail | <= 3% | 1.64% VDD, feed points on M9 at 40 um | S57 | met |
+| Outline at RTL freeze | die area <= 33,700 um2 | 33,675.4 um2 | S57 | met |
 | Starting utilization | 53% | 52.81% (53.29% with taps) | CI, 56affe1 | met |
 | Aspect ratio | 1:1 to 1.3:1 | 1.273 (202.2 x 158.8 um core) | CI, 56affe1 | met |
-| Placed cells | about 42,100 (specification 10, corrected from 48,000) | 42,076, ENGINES = 4, of them 1,229 hold buffers (9,594 in release 1.1) | F27 | met |
-| Hold buffers | at most half of release 1.1's 9,594 | 1,229 (89.6 um2), 13% | F27 | met |
-| DRC, LVS | clean | both pass | S52 | met |
-| Gate-level simulation, equivalence, crossings | pass | all pass | S52 | met |
-| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S52 | met |
-| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | F27 | met |
-| Power in the sustained workload | reported | 29.1 mW (29.1 mW in release 1.2) | S52 | - |
+| Placed cells | about 42,100 (specification 10, corrected from 48,000) | 42,224, ENGINES = 4, of them 1,395 hold buffers (9,594 in release 1.1) | F29 | met |
+| Hold buffers | at most half of release 1.1's 9,594 | 1,395 (101.7 um2), 15% | F29 | met |
+| DRC, LVS | clean | both pass | S57 | met |
+| Gate-level simulation, equivalence, crossings | pass | all pass | S57 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S57 | met |
+| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | F29 | met |
+| Power in the sustained workload | reported | 29.1 mW (29.1 mW in release 1.2) | S57 | - |
 
 Release 1.2's figures of this grade are those of run F21, rebuilt by F23.
 The table of the mended RTL's layout against them, with hold slack at every
 mode and corner, is in `runs/f25_status_mend.rst` (run F25, whose layout
-F27 repeats), and release 1.1's against release 1.2's in
-`runs/f19_release_1_2.rst`.
+F27 repeats), F29's against F27's in `runs/f29_macro_clock_lead.rst`, and
+release 1.1's against release 1.2's in `runs/f19_release_1_2.rst`.
 
 ## Targets and results, 900 MHz grade
 
 The grade's limits are those of the 800 MHz grade at clock periods of
 1.111, 2.222 and 4.444 ns, with setup uncertainty of 34, 67 and 134 ps
-(`signoff/ofmt_900.limits.toml`). F28 is the grade's build of commit
-cc876a2, the RTL of dfc3bdc (record F27), S53 the sign-off inside its
-`make signoff`, with the project's scripts beside it, and S55 `signoff run
---release` on the same build at commit 964c8a9. Setup is at SS with the 5%
-OCV derate. Release 1.2's figures of the grade (run F22) stand beside F28's
-in record F27.
+(`signoff/ofmt_900.limits.toml`). F30 is the grade's build of commit
+d275c95 by `make signoff` in a clean clone (record F29), and S58 the
+sign-off inside it, with the project's scripts beside it. Setup is at SS
+with the 5% OCV derate. Release 1.2's figures of the grade (run F22) and
+those of run F28 stand beside F30's in record F29.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S53 | met |
-| Row latency, bank free | <= 16 clk_q cycles | 10 | S53 | met |
-| Setup, 5% OCV, both modes | >= 0 | +54.0 ps (func, SS) | S53 | met |
-| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +12.5 ps, shift +12.1 ps (FF); +32.8 ps at SS | S53 | met |
-| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +54.0 ps at SS; hold cut only at the SI pins in mode func | S53 | met |
-| clk insertion delay | <= 350 ps | 321.4 ps at SS, 215.2 ps at FF, 251.0 ps at TT | F28 | met |
-| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 366.2 ps, clk_q 322.1 ps at SS | F28 | met |
-| Skew within a domain, macros counted | <= 80 ps | 82.7 ps at SS (clk_h: macro pins 42 to 52 ps early, `u_in_skid.main_data[104]` 30.6 ps late), 71.6 ps at FF (clk_h) | F28 | missed |
-| Divided edge against coincident clk edge | <= 80 ps | -57.6 to +75.8 ps at SS, -41.5 to +64.2 ps at FF | F28 | met |
-| Register clock slew at TT | <= 60 ps | 44.0 ps | S53 | met |
-| Signal slew | <= 0.32 ns | no pin over | S53 | met |
-| SLVT share of cells | <= 32% | 14.15% | F28 | met |
-| Static IR drop per rail | <= 3% | 1.79% VDD | S53 | met |
-| Outline | die area <= 33,700 um2 | 33,675.4 um2, the 800 MHz grade's | S53 | met |
-| Placed cells | <= 96,000 (planned about 42,700 in this grade) | 42,661, of them 1,736 hold buffers (9,868 in release 1.1) | F28 | met |
-| Hold buffers | at most half of release 1.1's 9,868 | 1,736 (126.6 um2), 18% | F28 | met |
-| DRC, LVS, gate-level simulation, equivalence, crossings | pass | all pass | S53 | met |
-| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S53 | met |
-| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | F28 | met |
-| Power in the sustained workload | reported | 31.1 mW (31.0 mW in release 1.2) | S53 | - |
+| Output throughput, sustained workload | >= 15,840 samples per 1,000 clk_q cycles | 16,000 | S58 | met |
+| Row latency, bank free | <= 16 clk_q cycles | 10 | S58 | met |
+| Setup, 5% OCV, both modes | >= 0 | +55.2 ps (func, SS) | S58 | met |
+| Hold, both modes, every corner | >= 10 ps margin over the 8 ps uncertainty | func +11.5 ps, shift +9.7 ps (FF); +34.0 ps at SS | S58 | missed |
+| Every clock pair timed, no false path | all nine pairs | all nine constrained, worst setup +55.2 ps at SS; hold cut only at the SI pins in mode func | S58 | met |
+| clk insertion delay | <= 350 ps | 323.9 ps at SS, 218.0 ps at FF, 253.8 ps at TT | F30 | met |
+| clk_h, clk_q insertion through the divider | <= 420 ps | clk_h 354.8 ps, clk_q 321.9 ps at SS | F30 | met |
+| Skew within a domain, macros counted | <= 80 ps | 53.5 ps at SS, 52.4 ps at FF (clk_h) | F30 | met |
+| Divided edge against coincident clk edge | <= 80 ps | -53.4 to +63.9 ps at SS, -38.4 to +53.4 ps at FF | F30 | met |
+| Register clock slew at TT | <= 60 ps | 46.6 ps | S58 | met |
+| Signal slew | <= 0.32 ns | no pin over | S58 | met |
+| SLVT share of cells | <= 32% | 14.05% | F30 | met |
+| Static IR drop per rail | <= 3% | 1.79% VDD | S58 | met |
+| Outline | die area <= 33,700 um2 | 33,675.4 um2, the 800 MHz grade's | S58 | met |
+| Placed cells | <= 96,000 (planned about 42,700 in this grade) | 43,019, of them 2,086 hold buffers (9,868 in release 1.1) | F30 | met |
+| Hold buffers | at most half of release 1.1's 9,868 | 2,086 (152.1 um2), 21% | F30 | met |
+| DRC, LVS, gate-level simulation, equivalence, crossings | pass | all pass | S58 | met |
+| Coverage, mutants | 90% lines and branches | lines 100%, branches 99.3%; mutants 29 of 30, 19 of 20 | S58 | met |
+| Hand-off models against the routed block | within 2 ps | 339 ports at SS and FF | F30 | met |
+| Power in the sustained workload | reported | 31.1 mW (31.0 mW in release 1.2) | S58 | - |
 
 The grade needs no change of RTL. Synthesis at 1,111 ps gives the 800 MHz
 grade's netlist bit for bit, and the worst paths, the bit-plane loops of
 the decode engines, close by repair after the clock tree. The routing stage
 splits a clock leaf whose register clock pins slew over 55 ps at TT on the
-routed wires (records F12 and F14): F28 split one, of engine 0's gated
-clock. The skew miss comes from the clock tree as built: the clk_h branch
-to one leaf of the input skid buffer's, the dispatcher's and
-reconstruction's registers reaches that leaf's buffer with 131.4 ps of
-slew at SS, and the row buffer's clock
-pins lie further ahead of the registers than the plan's 35 ps
-(specification 12). The sign-off command's clock checks passed; the skew
-target is judged by the project's clock report.
+routed wires (records F12 and F14): F30 split one, of engine 0's gated
+clock. The grade's tree leaves the registers of its western branches far
+behind the level that the macro clock buffers hang on, so the tree stage
+gives all nine macro clock pins a delay cell (specification 12), which
+keeps the clk_h skew with the macros at 53.5 ps at SS. The sign-off
+command's clock checks count registers only; the skew target is judged by
+the project's clock report.
 
 ## Open items
 
-`signoff/pending` lists the 900 MHz grade's clock report at SS in both
-modes (run F28); nothing is pending for the 800 MHz grade. The following
-points remain open or weak. Those that concern the layout hold for both grades unless noted.
+`signoff/pending` lists the 900 MHz grade's hold goal (run F30); nothing
+is pending for the 800 MHz grade. The following points remain open or
+weak. Those that concern the layout hold for both grades unless noted.
 
-- The 900 MHz grade of the mended RTL misses the skew target: in run F28
-  the clk_h skew with the macros counted is 82.7 ps at SS in both modes,
-  against 80 ps, so the project's clock report fails there. The clk_h
-  branch `clknet_3_2_0_clk_h` reaches the leaf buffer
-  `clkbuf_leaf_15_clk_h` (30 registers of the input skid buffer, the
-  dispatcher and reconstruction) with 131.4 ps of slew at SS, its register `u_in_skid.main_data[104]` is 30.6 ps behind
-  the mean register arrival, and the row buffer's clock pins are 42 to
-  52 ps ahead of it. The tree, or a scripted change of it on the routed
-  layout, must bring the skew back under 80 ps, and `make signoff
-  GRADE=900 NUM_CORES=8` must then pass in a clean clone. Until then the
-  grade is signed off only at release 1.2, whose RTL has both status
-  faults.
-- No release holds the mended RTL. The 800 MHz grade meets every target
-  (runs F27, S52, S56), but a release covers both grades.
-- `make signoff GRADE=900` has not run in a clean clone of a commit that
-  holds the grade's renewed rows of `runs/signoff.csv` (commit 964c8a9);
-  S55 judged F28 against them with `--release`.
-- The block keeps 2.3 ps (800 MHz, run F27) and 2.1 ps (900 MHz, run F28)
-  of hold slack above sign-off's 10 ps margin, in mode shift at FF,
-  against 7.4 and 4.1 ps in release 1.1. The routed hold stage's fresh
-  detailed route costs the worst endpoint part of the 3.3 ps that its
-  margin allows, at least 1.0 ps in F25 and 2.0 ps in F22.
+- The 900 MHz grade misses the 10 ps hold margin by 0.28 ps in mode shift
+  at FF (run F30), and the 800 MHz grade keeps 1.2 ps above it in mode
+  func at FF (run F29), against 7.4 and 4.1 ps in release 1.1. The routed
+  hold stage repairs to 13.3 ps on the layout before its own fresh
+  detailed route, which then moves endpoints that it did not touch by up
+  to 3.6 ps (F30). A scripted hold repair on the final routed database,
+  then `make signoff GRADE=900` in a clean clone, is the next work.
 - Mode func cuts hold to the 5,001 SI pins (specification 15.2). The
   requirement of no false path among clk, clk_h and clk_q does not name this
   case: the cut is hold only, removes no path that stores data, rests on the
@@ -217,10 +199,10 @@ points remain open or weak. Those that concern the layout hold for both grades u
 - Output arcs of the timing models are scalars at 10 fF, the latest delay in
   the SS model and the earliest in the FF model. The reset pins keep the
   arcs of `write_timing_model`, which the model comparison does not judge.
-- The clk_q tree's worst clock-path slew is 130.1 ps at SS and 139.3 ps at
-  FF at the input of one leaf buffer (`clkbuf_leaf_2_clk_q/A`, run F27),
-  and in run F28 the clk_h tree's is 131.4 ps at SS and 135.1 ps at FF
-  (`clkbuf_leaf_15_clk_h/A`). No limit applies there, and sign-off's clock
+- The clk_q tree's worst clock-path slew is 126.4 ps at SS and 135.7 ps at
+  FF at the input of one leaf buffer (`clkbuf_leaf_4_clk_q/A`, run F29),
+  and in run F30 the clk_h tree's is 123.2 ps at SS and 125.3 ps at FF
+  (`clkbuf_leaf_8_clk_h/A`). No limit applies there, and sign-off's clock
   slew at the registers passes.
 - The placed-database gate accepts the second clock that OpenSTA's clock
   network gives the clk_core registers in mode shift only behind the clk
@@ -230,14 +212,14 @@ points remain open or weak. Those that concern the layout hold for both grades u
   so the clk and clk_h domains stay flushed and only the control port works
   (specification 7.5). A functional test at scan_clk cannot exercise the
   datapath.
-- 900 MHz grade: the worst setup slack is +54.0 ps at SS (run F28), against
-  +141.3 ps in the 800 MHz grade. The timing models and
+- 900 MHz grade: the worst setup slack is +55.2 ps at SS (run F30), against
+  +139.6 ps in the 800 MHz grade (run F29). The timing models and
   integration figures of this grade have been compared with its routed
   block only (integration notes 10).
 - The clock leaf split routes the changed nets with a full detailed route
   of the routed database, which starts from about 170 markers that the
   change does not cause and cleared them in four iterations (19 min) in run
-  F14; the whole stage took 54 min in run F28. The routed hold stage takes out every wire and routes the layout
+  F14; the whole stage took 58 min in run F30. The routed hold stage takes out every wire and routes the layout
   afresh from its guides, because with the old wires standing the router
   stopped with DRT-1231 in a probe (record D1). Either stage fails on any
   marker left.
@@ -274,7 +256,9 @@ that of the routed hold stage) takes 45 to 55 minutes, and sign-off and the
 scripts take about 38 minutes more. In runs F27 and F28 the same steps
 took 3 h 29 min and 4 h 16 min to GDS, each detailed route of the whole
 layout 1 h 20 min to 1 h 23 min, and the whole `make signoff` of F27
-4 h 14 min. The machine's memory (47 GB) holds two detailed routes or two
+4 h 14 min. In runs F29 and F30 they took 3 h 57 min and 4 h 59 min to
+GDS, each detailed route 1 h 27 min to 1 h 34 min, and the whole `make
+signoff` of F29 4 h 52 min. The machine's memory (47 GB) holds two detailed routes or two
 sign-off runs at once, or one of each, but not a detailed route beside two
 sign-off runs (run F26) nor four sign-off runs. It is not part of CI. `make handoff` builds the views alone from the final
 database, into `build/handoff/`. With `GRADE=900` every one of these
