@@ -99,6 +99,10 @@ $(STAMPS)/route_hold: $(RESULTS)/5_5_clock_eco.odb FORCE
 	$(call write_stamp,$< $(RESULTS)/5_5_clock_eco.spef flow/hold_eco.tcl flow/route_eco.tcl flow/setup.tcl \
 	  flow/clocks.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
 
+$(STAMPS)/route_trim: $(RESULTS)/5_6_route.odb FORCE
+	$(call write_stamp,$< flow/extract.tcl flow/hold_trim.tcl flow/trim_route.tcl flow/setup.tcl \
+	  flow/clocks.tcl $(wildcard constraints/*.sdc),Hold trim)
+
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$< flow/final.tcl flow/stage_report.tcl,Finishing)
 
@@ -153,8 +157,13 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 # again; it keeps its database and parasitics as 5_5_clock_eco.odb and .spef.
 # The third finds the hold misses of each mode at FF, SS and TT, one corner a
 # session (flow/hold_eco.tcl), and routes their delay cells (flow/route_eco.tcl
-# again); its database stands as 5_route.odb. A route ECO session leaves a
-# note in place of a database when it has nothing to do.
+# again); its database stands as 5_6_route.odb. The fourth, the trim stage,
+# extracts that layout afresh and finds the hold misses of each mode at FF,
+# SS and TT under ROUTE_TRIM_MARGIN, one corner a session, with the port
+# budgets counted as sign-off counts them (flow/hold_trim.tcl); their delay
+# cells are routed with every other wire kept (flow/trim_route.tcl), and its
+# database stands as 5_route.odb. A route ECO session leaves a note in place
+# of a database when it has nothing to do.
 ROUTED_ODB     := $(RESULTS)/5_3_fillcell.odb
 ECO_ODB        := $(RESULTS)/5_4_eco.odb
 ECO_SPEF       := $(RESULTS)/5_4_eco.spef
@@ -162,10 +171,14 @@ CLOCK_ECO_ODB  := $(RESULTS)/5_5_clock_eco.odb
 CLOCK_ECO_SPEF := $(RESULTS)/5_5_clock_eco.spef
 HOLD_ECO       := $(RESULTS)/5_6_hold
 HOLD_ECO_ODB   := $(RESULTS)/5_6_hold_eco.odb
+HOLD_ROUTE_ODB := $(RESULTS)/5_6_route.odb
+TRIM           := $(RESULTS)/5_7_trim
+TRIM_SPEF      := $(RESULTS)/5_7_trim.spef
+TRIM_ROUTE_ODB := $(RESULTS)/5_7_trim_route.odb
 ROUTE_ECO       = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl CLOCK_ECO_LIBS="$(TYPICAL_LIBS)"
 
-# ORFS's do-route also copies its result to 5_route.odb, which is the hold
-# stage's target: it is removed, so that the hold stage always follows.
+# ORFS's do-route also copies its result to 5_route.odb, which is the trim
+# stage's target: it is removed, so that the trim stage always follows.
 $(ROUTED_ODB): $(STAMPS)/route
 	@rm -f $(RESULTS)/5_route.odb
 	$(call run_orfs,do-route,route)
@@ -189,7 +202,7 @@ $(CLOCK_ECO_ODB): $(STAMPS)/route_eco
 	else echo "clock leaf stage wrote neither a database nor its note"; rm -f $(STAMPS)/route_eco; exit 1; fi
 	@rm -f $(ECO_ODB)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route_hold
+$(HOLD_ROUTE_ODB): $(STAMPS)/route_hold
 	@rm -f $(HOLD_ECO)_*.txt $(HOLD_ECO_ODB)*
 	for mode in func shift; do for corner in FF SS TT; do \
 	  sdc=$(CURDIR)/constraints/shift.sdc; [ $$mode = func ] && sdc=$(CURDIR)/$(FUNC_SDC); \
@@ -205,6 +218,27 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route_hold
 	@if [ -s $(HOLD_ECO_ODB) ]; then mv $(HOLD_ECO_ODB) $@; \
 	elif [ -e $(HOLD_ECO_ODB).none ]; then cp $(CLOCK_ECO_ODB) $@; \
 	else echo "hold ECO stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route_hold; exit 1; fi
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route_trim
+	@rm -f $(TRIM)_*.txt $(TRIM_SPEF) $(TRIM_ROUTE_ODB)*
+	$(call run_orfs,run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_7_extract \
+	  EXTRACT_ODB=$(HOLD_ROUTE_ODB) ECO_SPEF=$(TRIM_SPEF),route_trim)
+	@test -s $(TRIM_SPEF) || { echo "extraction wrote no parasitics"; rm -f $(STAMPS)/route_trim; exit 1; }
+	for mode in func shift; do for corner in FF SS TT; do \
+	  sdc=$(CURDIR)/constraints/shift.sdc; [ $$mode = func ] && sdc=$(CURDIR)/$(FUNC_SDC); \
+	  libs="$(FAST_LIBS)"; [ $$corner = SS ] && libs="$(SLOW_LIBS)"; [ $$corner = TT ] && libs="$(TYPICAL_LIBS)"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_7_trim_$${mode}_$$corner \
+	    TRIM_MODE=$$mode TRIM_CORNER=$$corner TRIM_SDC=$$sdc TRIM_LIBS="$$libs" \
+	    TRIM_LIST=$(TRIM)_$${mode}_$$corner.txt TRIM_ODB=$(HOLD_ROUTE_ODB) TRIM_SPEF=$(TRIM_SPEF) \
+	    || { rm -f $(STAMPS)/route_trim; exit 1; }; \
+	  test -e $(TRIM)_$${mode}_$$corner.txt || { echo "trim stage of $$mode at $$corner wrote no list"; rm -f $(STAMPS)/route_trim; exit 1; }; \
+	done; done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim_route.tcl RUN_LOG_NAME_STEM=5_7_trim_route \
+	  TRIM_ODB=$(HOLD_ROUTE_ODB) TRIM_ROUTE_ODB=$(TRIM_ROUTE_ODB) TRIM_ROUTE_LIBS="$(TYPICAL_LIBS)" \
+	  TRIM_LISTS="$(foreach mode,func shift,$(foreach corner,FF SS TT,$(TRIM)_$(mode)_$(corner).txt))" || { rm -f $(STAMPS)/route_trim; exit 1; }
+	@if [ -s $(TRIM_ROUTE_ODB) ]; then mv $(TRIM_ROUTE_ODB) $@; \
+	elif [ -e $(TRIM_ROUTE_ODB).none ]; then cp $(HOLD_ROUTE_ODB) $@; \
+	else echo "trim stage wrote neither a database nor its note"; rm -f $@ $(STAMPS)/route_trim; exit 1; fi
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(call run_orfs,do-finish,final)

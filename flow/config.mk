@@ -183,6 +183,17 @@ export ROUTE_HOLD_CELL         = BUFx2_ASAP7_75t_R
 export CLOCK_SINK_SLEW_LIMIT   = 55
 
 # ----------------------------------------------------------------------------
+# Hold trim
+# ----------------------------------------------------------------------------
+
+# After the routed hold stage's new route, hold misses of each mode under
+# ROUTE_TRIM_MARGIN (ps) at FF, SS and TT get delay cells, with the port
+# budgets read as sign-off reads them (flow/hold_trim.tcl), and only their
+# nets are routed again (flow/trim_route.tcl). Every other wire stays as
+# extracted, so the margin is sign-off's 10 ps and 1 ps for the new wires.
+export ROUTE_TRIM_MARGIN       = 11.0
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
