@@ -96,11 +96,11 @@ $(STAMPS)/route_eco: $(RESULTS)/5_3_fillcell.odb FORCE
 	  flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
 
 $(STAMPS)/route_hold: $(RESULTS)/5_5_clock_eco.odb FORCE
-	$(call write_stamp,$< $(RESULTS)/5_5_clock_eco.spef flow/hold_eco.tcl flow/route_eco.tcl flow/setup.tcl \
+	$(call write_stamp,$< $(RESULTS)/5_5_clock_eco.spef flow/hold_eco.tcl flow/budgets.tcl flow/route_eco.tcl flow/setup.tcl \
 	  flow/clocks.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc),Routing)
 
 $(STAMPS)/route_trim: $(RESULTS)/5_6_route.odb FORCE
-	$(call write_stamp,$< flow/extract.tcl flow/hold_trim.tcl flow/trim_route.tcl flow/setup.tcl \
+	$(call write_stamp,$< flow/extract.tcl flow/hold_trim.tcl flow/budgets.tcl flow/trim_route.tcl flow/setup.tcl \
 	  flow/clocks.tcl $(wildcard constraints/*.sdc),Hold trim)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
@@ -156,13 +156,14 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 # clock slew limit (flow/route_eco.tcl), after which the layout is extracted
 # again; it keeps its database and parasitics as 5_5_clock_eco.odb and .spef.
 # The third finds the hold misses of each mode at FF, SS and TT, one corner a
-# session (flow/hold_eco.tcl), and routes their delay cells (flow/route_eco.tcl
-# again); its database stands as 5_6_route.odb. The fourth, the trim stage,
-# extracts that layout afresh and finds the hold misses of each mode at FF,
-# SS and TT under ROUTE_TRIM_MARGIN, one corner a session, with the port
-# budgets counted as sign-off counts them (flow/hold_trim.tcl); their delay
-# cells are routed with every other wire kept (flow/trim_route.tcl), and its
-# database stands as 5_route.odb. A route ECO session leaves a note in place
+# session, with the port budgets counted as sign-off counts them
+# (flow/hold_eco.tcl, flow/budgets.tcl), and routes their delay cells
+# (flow/route_eco.tcl again); its database stands as 5_6_route.odb. The
+# fourth, the trim stage, extracts that layout afresh and finds, in the same
+# way, the hold misses under ROUTE_TRIM_MARGIN that the third stage's fresh
+# detailed route made (flow/hold_trim.tcl); their delay cells are routed
+# with every other wire kept (flow/trim_route.tcl), and its database stands
+# as 5_route.odb. A route ECO session leaves a note in place
 # of a database when it has nothing to do.
 ROUTED_ODB     := $(RESULTS)/5_3_fillcell.odb
 ECO_ODB        := $(RESULTS)/5_4_eco.odb

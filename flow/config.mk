@@ -187,10 +187,10 @@ export CLOCK_SINK_SLEW_LIMIT   = 55
 # ----------------------------------------------------------------------------
 
 # After the routed hold stage's new route, hold misses of each mode under
-# ROUTE_TRIM_MARGIN (ps) at FF, SS and TT get delay cells, with the port
-# budgets read as sign-off reads them (flow/hold_trim.tcl), and only their
-# nets are routed again (flow/trim_route.tcl). Every other wire stays as
-# extracted, so the margin is sign-off's 10 ps and 1 ps for the new wires.
+# ROUTE_TRIM_MARGIN (ps) at FF, SS and TT get delay cells
+# (flow/hold_trim.tcl), and only their nets are routed again
+# (flow/trim_route.tcl). Every other wire stays as extracted, so the margin
+# is sign-off's 10 ps and 1 ps for the new wires.
 export ROUTE_TRIM_MARGIN       = 11.0
 
 # ----------------------------------------------------------------------------

@@ -19,17 +19,15 @@ foreach lib $::env(HOLD_ECO_LIBS) {
 }
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(HOLD_ECO_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
 # the mode's case on scan_en every register behind an engine clock gate would
-# be untimed here in mode shift, while sign-off times them. The case is lifted
-# in this session, as in the shift stage after the tree (flow/shift_mode.tcl).
-if { $::env(HOLD_ECO_MODE) eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-}
+# be untimed here in mode shift, while sign-off times them. The case is left
+# out in this session, as in the shift stage after the tree
+# (flow/shift_mode.tcl), and the port budgets are set as sign-off sets them
+# (flow/budgets.tcl).
+source $::env(FLOW_DIR)/budgets.tcl
+read_mode_sdc $::env(HOLD_ECO_SDC) $::env(HOLD_ECO_MODE) $::env(ECO_SPEF)
 
 set margin $::env(ROUTE_HOLD_MARGIN)
 set counts [dict create]

@@ -9,22 +9,10 @@
 # cells it needs, in the format of flow/hold_eco.tcl. flow/trim_route.tcl
 # then routes them.
 #
-# The port budgets of the SDC count from the register nearest the mean clock
-# arrival (interface specification 2). Two things make them differ from sign-off's in
-# the routed hold stage's sessions, which read the SDC before the parasitics
-# and with every case of the mode:
-# - Without parasitics the mean, and with it the reference register, comes
-#   from the unwired tree. Here the parasitics are read before the SDC, and
-#   again after it, since a load that the SDC sets is timed wrongly until the
-#   parasitics are read again.
-# - Mode shift holds scan_en at 1. OpenSTA passes no clock edge through a
-#   clock gate whose SE is held at 1, so the registers behind the engine clock
-#   gates drop out of the mean, while sign-off times them. Here the case on
-#   scan_en is left out while the SDC is read; the session lifts it for the
-#   timing in any case, as flow/hold_eco.tcl does.
-# With both, the worst hold path of mode shift at FF on the final database of
-# the 900 MHz grade read +9.72 ps, as sign-off read it, against +14.56 ps in
-# the routed hold stage's view, from a reference register 4.8 ps later.
+# The SDC is read as sign-off reads it (flow/budgets.tcl), as in the routed
+# hold stage. The trim stands after that stage's fresh detailed route and
+# catches what that route moves under ROUTE_TRIM_MARGIN, so its own route
+# keeps every other wire.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/setup.tcl
@@ -35,31 +23,8 @@ foreach lib $::env(TRIM_LIBS) {
 }
 read_db $::env(TRIM_ODB)
 set ::clock_tree_built 1
-read_spef $::env(TRIM_SPEF)
-
-namespace eval ::hold_trim {}
-rename set_case_analysis ::hold_trim::set_case_analysis
-proc set_case_analysis { value objects } {
-  set kept {}
-  foreach object $objects {
-    if { $::env(TRIM_MODE) eq "shift" && [sta::is_object $object]
-         && [sta::object_type $object] eq "Port" && [get_full_name $object] eq "scan_en" } {
-      continue
-    }
-    lappend kept $object
-  }
-  if { [llength $kept] > 0 } {
-    ::hold_trim::set_case_analysis $value $kept
-  }
-}
-read_sdc $::env(TRIM_SDC)
-rename set_case_analysis ""
-rename ::hold_trim::set_case_analysis ::set_case_analysis
-set_propagated_clock [all_clocks]
-read_spef $::env(TRIM_SPEF)
-if { $::env(TRIM_MODE) eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-}
+source $::env(FLOW_DIR)/budgets.tcl
+read_mode_sdc $::env(TRIM_SDC) $::env(TRIM_MODE) $::env(TRIM_SPEF)
 
 # Rounds of delay cells, as in flow/hold_eco.tcl. An edited net is timed
 # without its wire, which reads hold early, so the count errs on the safe
