@@ -188,10 +188,14 @@ export CLOCK_SINK_SLEW_LIMIT   = 55
 
 # After the routed hold stage's new route, hold misses of each mode under
 # ROUTE_TRIM_MARGIN (ps) at FF, SS and TT get delay cells
-# (flow/hold_trim.tcl), and only their nets are routed again
-# (flow/trim_route.tcl). Every other wire stays as extracted, so the margin
-# is sign-off's 10 ps and 1 ps for the new wires.
-export ROUTE_TRIM_MARGIN       = 11.0
+# (flow/hold_trim.tcl), and only their nets lose their wires
+# (flow/trim_route.tcl). Its view gives sign-off's hold to 0.02 ps, but its
+# route moves other endpoints too: the router also clears the markers that
+# it finds in any routed database, and on run F31 that took an endpoint on
+# an untouched clock leaf from +12.1 to +9.7 ps. The trim therefore acts
+# only where sign-off would fail: the margin is sign-off's 10 ps and 0.1 ps
+# for the view.
+export ROUTE_TRIM_MARGIN       = 10.1
 
 # ----------------------------------------------------------------------------
 # Finishing

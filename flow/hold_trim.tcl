@@ -11,8 +11,7 @@
 #
 # The SDC is read as sign-off reads it (flow/budgets.tcl), as in the routed
 # hold stage. The trim stands after that stage's fresh detailed route and
-# catches what that route moves under ROUTE_TRIM_MARGIN, so its own route
-# keeps every other wire.
+# catches what that route moves under ROUTE_TRIM_MARGIN.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/setup.tcl

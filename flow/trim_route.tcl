@@ -5,9 +5,12 @@
 # The trim stage's last session. The delay cells that flow/hold_trim.tcl
 # found for each mode and corner (TRIM_LISTS) go in front of their
 # endpoints, in the way of flow/route_eco.tcl, but only the nets whose pins
-# changed lose their wires: every other net keeps the route that the
-# extraction and the lists were made from, so that no endpoint off the
-# lists moves. The stage reads TRIM_ODB with the typical libraries
+# changed lose their wires. The router also clears the markers that it
+# finds in any routed database (about 178 on M1 and M2 in run F31, in its
+# third and fourth iterations), and the nets it routes again there move
+# endpoints off the lists: in run F31 one clock leaf buffer's delay fell by
+# 2.4 ps. The stage is therefore kept for misses that sign-off would fail
+# (flow/config.mk). It reads TRIM_ODB with the typical libraries
 # (TRIM_ROUTE_LIBS) and writes TRIM_ROUTE_ODB only when it changed
 # something, and otherwise a note beside it.
 
