@@ -864,10 +864,35 @@ Tester inputs, mode shift       95th percentile, 203 endpoints 8.2 ps     18.2 p
 Scan inputs, mode shift         Largest of the eight           35.2 ps    45.2 ps
 Routed layout, both modes       Largest change from a new      3.3 ps     13.3 ps
                                 detailed route
+Trim, both modes                Worst endpoint against         0.02 ps    10.1 ps
+                                sign-off, run F30's final
+                                database
 =============================== ============================== ========== =========
 
 The macro pins, whose estimate errs by 10 ps at the 95th percentile, are
 left to the routed repair.
+
+The port budgets count from the register nearest the mean clock arrival
+(interface specification 2). Up to commit 4d29047 the routed repair read
+the SDC before the parasitics, and in mode shift with ``scan_en`` held at 1
+while the budgets were set, so its mean came from the unwired tree and left
+out the registers behind the engine clock gates, which OpenSTA does not
+clock under that case. On run F30 (900 MHz) this read the hold of the
+functional inputs in mode shift at FF 4.8 ps late: sign-off found +9.72 ps
+from ``s_axil_wdata[8]``, where the routed repair saw +14.56 ps (record
+F31). The routed repair now reads the parasitics before the SDC and again
+after it, and the SDC without the case on ``scan_en``
+(``flow/budgets.tcl``); on F30's final database that view gives sign-off's
+worst hold in both modes at FF to 0.02 ps.
+
+A last stage, the trim, extracts the routed repair's layout afresh and
+gives endpoints under 10.1 ps in either mode at FF, SS or TT delay cells,
+with only their nets' wires taken out. Its route still moves other
+endpoints, because the router also clears the markers that it finds in any
+routed database and routes the nets there again: on run F31 it took an
+endpoint on an untouched clock leaf from +12.1 to +9.7 ps. The trim
+therefore acts only where sign-off would fail, and its margin is an
+allowance for its view, not for its route.
 
 In mode shift the routed repair, like the shift stage after the tree, lifts
 the case on ``scan_en`` in its own session. OpenSTA passes no clock edge

@@ -131,9 +131,10 @@ and the record against the rows of S54 passed:
 
 The worst hold path, in mode shift at FF, runs from the port
 ``s_axil_wdata[8]`` to ``u_regs.height_reg[8]`` at +9.72 ps. That endpoint
-was on none of the routed hold stage's lists, so it lay above the stage's
-13.3 ps margin on the layout before the stage, and the stage's fresh
-detailed route took it under 10 ps. The goal stands in ``signoff/pending``.
+was on none of the routed hold stage's lists. Record F31 found the cause:
+that stage set the port budgets from another reference register than
+sign-off's and read the path at +14.56 ps; the detailed route did not move
+it. The goal stands in ``signoff/pending``.
 The ``--release`` run on F30 was stopped, since it would fail on the same
 goal.
 

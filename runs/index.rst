@@ -74,6 +74,16 @@ D6      d275c95  tree, 800 MHz      \-       \-     \-     \-         \-    \-  
 F29     d275c95  GDS, make signoff  +140     0      +11.2  0          0     5,493      42,224
 F30     d275c95  GDS, make signoff, +55      0      +9.7   0          0     5,556      43,019
                  900 MHz
+F31     4d29047  GDS, 900 MHz, trim +53      0      +9.7   0          0     5,556      \-
+                 from F30's routed
+                 hold database
+F32     4d29047  GDS, trim from     +140     0      +11.2  0          0     5,493      42,224
+                 F29's, no change
+F33     f401b76  GDS, 900 MHz, from +52      0      +11.4  \-         \-    \-         \-
+                 F30's clock leaf
+                 database
+F34     3cc413a  800 MHz, from      \-       \-     \-     \-         \-    \-         \-
+                 F29's, stopped
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -91,7 +101,9 @@ commit cc876a2; F27's layout equals F25's, and F28's clk_h skew misses the
 80 ps target at SS (record F27). D5 and D6 ran the tree stage alone with
 the delayed macro clock pins of commit d275c95, on copies of F28's and
 F27's placed databases, and F29 and F30 built both grades with it from
-empty build folders (record F29).
+empty build folders (record F29). F31 to F34 are stage restarts on copies
+of F29's and F30's builds after the clock leaf stage, with the trim stage
+and the routed hold stage's new reading of the port budgets (record F31).
 
 2. Sign-off runs
 ================
@@ -253,6 +265,16 @@ S59     19da003  full run with --release,   PASS, 29 checks, nothing pending; 80
 S60     19da003  full run of ofmt_900 with  stopped after LVS, since S58 had failed
                  --release, F30             the hold goal on the same build (record
                                             F29)
+S61     4d29047  make signoff-checks on     PASS, 29 checks, 17 of 17 project
+                 F32                        checks (record F31)
+S62     4d29047  make signoff-checks on     OPEN on goal hold_slack_ns, +9.742 ps in
+                 F31, ofmt_900              mode func at FF (listed in
+                                            signoff/pending); 16 project scripts
+                                            pass (record F31)
+S63     3cc413a  --only parasitics, slack,  FAIL: goals in ERROR on the figures that
+                 goals on F33, ofmt_900     the subset does not measure; hold
+                                            +11.42 ps at FF, setup +51.6 ps at SS
+                                            (record F31)
 ======= ======== ========================== ==========================================
 
 3. Own checks

@@ -9,9 +9,8 @@ clock, with two clocks divided on the block (clk_h at 400 MHz, clk_q at
 200 MHz), a scan shift mode, and nine SRAM macros (a context RAM and an
 eight-macro double-buffered row buffer). A 900 MHz speed grade of the same
 RTL, macros, outline and floorplan (clk_h 450 MHz, clk_q 225 MHz) is built
-beside it (specification 14). It was last signed off at release 1.2; its
-build of the current RTL misses the hold margin by 0.28 ps and is not
-signed off (below).
+beside it (specification 14). It was last signed off at release 1.2; no
+build of the current flow is signed off in the 900 MHz grade (below).
 
 ![Routed layout](doc/images/layout.png)
 
@@ -41,13 +40,37 @@ and F30, record F29):
   included, and nothing pending (run S59). This grade meets every target.
 - 900 MHz grade (F30): the clk_h skew with the macros counted fell from
   82.7 ps (run F28) to 53.5 ps at SS, and the project's clock report
-  passes. But the sign-off command failed one goal (run S58): the hold
-  slack in mode shift at FF is +9.72 ps, 0.28 ps short of the 10 ps
-  margin, at `u_regs.height_reg[8]` from the port `s_axil_wdata[8]`. The
-  endpoint was not on the routed hold stage's lists and came out under the
-  margin after that stage's fresh detailed route. Every other check, the
-  record and all 16 scripts of the project passed. This grade is not signed off at the current RTL
-  (`signoff/pending`); release 1.2 stays its last release.
+  passes. The sign-off command failed one goal (run S58): the hold slack
+  in mode shift at FF is +9.72 ps, 0.28 ps short of the 10 ps margin, at
+  `u_regs.height_reg[8]` from the port `s_axil_wdata[8]`. Every other
+  check, the record and all 16 scripts of the project passed.
+
+The cause of F30's miss is the routed hold stage's view of the port
+budgets, not its detailed route (record F31): it read the SDC before the
+parasitics and, in mode shift, with `scan_en` held at 1, so its reference
+register lay 4.8 ps later than sign-off's and it read that path at
++14.56 ps. Commit f401b76 reads each mode's SDC as sign-off does
+(`flow/budgets.tcl`), and commit 4d29047 adds a trim stage after the routed
+hold stage, which since commit 3cc413a gives delay cells only to endpoints
+under 10.1 ps. These were judged by stage restarts on copies of F29's and
+F30's builds, not by `make signoff` from empty build folders:
+
+- F31 (900 MHz, the trim on F30 at 11 ps): the six tester-input misses
+  were mended, but the trim's route moved a clock leaf and sign-off failed
+  the hold goal at +9.742 ps in mode func at FF (run S62). Not signed off.
+- F32 (800 MHz, the trim on F29): no change to the layout; SIGNOFF PASS
+  and 17 of 17 project checks at commit 4d29047 (run S61).
+- F33 (900 MHz, the routed hold stage with the new view, from F30's clock
+  leaf database): the trim found nothing. Sign-off's parasitics and slack
+  checks alone (run S63) give hold +11.42 ps at FF in both modes and setup
+  +51.6 ps at SS; the goals check could not judge the other figures there,
+  and DRC, LVS, the record and the project's scripts were not run, so this
+  is no sign-off.
+- F34 (800 MHz, the same from F29's): stopped unfinished.
+
+The tables below stay those of F29 and F30, the last builds by `make
+signoff`. Neither grade of the current flow has been built that way, so
+`signoff/pending` keeps the 900 MHz grade's hold goal.
 
 CI passed in a clean clone of commit 56affe1 with an empty HOME (12
 passed, 28 min); the flow that CI runs, up to global placement, is the
@@ -157,17 +180,24 @@ the project's clock report.
 
 ## Open items
 
-`signoff/pending` lists the 900 MHz grade's hold goal (run F30); nothing
+`signoff/pending` lists the 900 MHz grade's hold goal (record F31); nothing
 is pending for the 800 MHz grade. The following points remain open or
 weak. Those that concern the layout hold for both grades unless noted.
 
-- The 900 MHz grade misses the 10 ps hold margin by 0.28 ps in mode shift
-  at FF (run F30), and the 800 MHz grade keeps 1.2 ps above it in mode
-  func at FF (run F29), against 7.4 and 4.1 ps in release 1.1. The routed
-  hold stage repairs to 13.3 ps on the layout before its own fresh
-  detailed route, which then moves endpoints that it did not touch by up
-  to 3.6 ps (F30). A scripted hold repair on the final routed database,
-  then `make signoff GRADE=900` in a clean clone, is the next work.
+- The 900 MHz grade is not signed off at the current flow (record F31).
+  The next work is `make signoff NUM_CORES=8` and `make signoff GRADE=900
+  NUM_CORES=8` in clean clones of the current commit, then `--release` on
+  both builds. The 800 MHz grade keeps 1.2 ps above the hold margin in mode
+  func at FF (run F29).
+- Any detailed route of a routed database here, the clock leaf split, the
+  routed hold stage and the trim, starts from about 178 markers on M1 and
+  M2 that the edit does not cause, and the nets that the router routes
+  again to clear them move endpoints by a few ps (2.4 ps at a clock leaf in
+  run F31). The cause of the markers was not traced.
+- The tree stage's hold sessions and the hand-off SDC of mode shift still
+  set the port budgets with `scan_en` held at 1; the hand-off SDC's
+  reference register in mode shift differs from sign-off's (record F31,
+  section 6).
 - Mode func cuts hold to the 5,001 SI pins (specification 15.2). The
   requirement of no false path among clk, clk_h and clk_q does not name this
   case: the cut is hold only, removes no path that stores data, rests on the
