@@ -84,6 +84,9 @@ F33     f401b76  GDS, 900 MHz, from +52      0      +11.4  \-         \-    \-  
                  database
 F34     3cc413a  800 MHz, from      \-       \-     \-     \-         \-    \-         \-
                  F29's, stopped
+F35     75d8216  GDS, make signoff  +135     0      +11.6  0          0     5,493      42,225
+F36     75d8216  GDS, make signoff, +52      0      +11.4  0          0     5,556      43,030
+                 900 MHz
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -103,7 +106,9 @@ the delayed macro clock pins of commit d275c95, on copies of F28's and
 F27's placed databases, and F29 and F30 built both grades with it from
 empty build folders (record F29). F31 to F34 are stage restarts on copies
 of F29's and F30's builds after the clock leaf stage, with the trim stage
-and the routed hold stage's new reading of the port budgets (record F31).
+and the routed hold stage's new reading of the port budgets (record F31). F35
+and F36 built both grades of commit 75d8216 from empty build folders
+(record F35); F35 is release 1.3 of the 800 MHz grade.
 
 2. Sign-off runs
 ================
@@ -275,6 +280,20 @@ S63     3cc413a  --only parasitics, slack,  FAIL: goals in ERROR on the figures 
                  goals on F33, ofmt_900     the subset does not measure; hold
                                             +11.42 ps at FF, setup +51.6 ps at SS
                                             (record F31)
+S64     75d8216  full run from make         PASS, 29 checks, record within 2% of
+                 signoff in a clean clone   runs/signoff.csv, and 17 of 17 project
+                 (F35)                      checks (record F35)
+S65     75d8216  full run of ofmt_900 from  FAIL on electrical (signal slew at
+                 make signoff in a clean    _55789_/B, 0.3229 ns at SS in both
+                 clone (F36)                modes) and on goals (the pending row
+                                            of hold_slack_ns, whose goal passed at
+                                            +11.42 ps); record passes; 16 project
+                                            scripts pass (record F35)
+S66     75d8216  full run with --release,   PASS, 29 checks, nothing pending; release
+                 F35                        1.3 of the 800 MHz grade (record F35)
+S67     75d8216  --only electrical on F36,  PARTIAL: electrical OPEN on the two
+                 ofmt_900, with the slew    listed slew items, nothing else failing
+                 items in signoff/pending   (record F35)
 ======= ======== ========================== ==========================================
 
 3. Own checks
