@@ -12,15 +12,16 @@ the fetch DMA at its west edge, hands raster lines to the display engine at
 its east edge, and has its control port, clocks, resets and test pins on the
 south edge. It runs from one 800 MHz clock, ``clk``, and makes clk_h and clk_q
 from it on the block. The row buffer macros stand along the north edge, which
-has no pin. The figures below come from run F29, the 800 MHz grade's build
-of commit d275c95 (the current RTL) by ``make signoff`` in a clean clone,
-which record F29 describes and which no release holds yet, from the sign-off of its final database and
-from the project's checks on it, unless another source is named.
+has no pin. The figures below come from run F35, the 800 MHz grade's build
+of commit 75d8216 by ``make signoff`` in a clean clone, which record F35
+describes and release 1.3 holds, from the sign-off of its final database
+(run S64) and from the project's checks on it, unless another source is
+named.
 
 1. Pins
 =======
 
-The abstract of run F29 gives a die of 206.496 x 163.080 um (33,675.4 um2),
+The abstract of run F35 gives a die of 206.496 x 163.080 um (33,675.4 um2),
 with its origin at the lower-left corner. The core is inset by 2.16 um on
 every side. Each signal pin is a 0.024 x 0.084 um rectangle at the die edge,
 on M4 at the west and east edges and on M5 at the south edge. The 394 signal
@@ -57,7 +58,7 @@ constraints, which give each group a region of its edge and leave the
 place within it to the pin placer. The outputs that the block ties low,
 ``s_axil_bresp[1:0]``, ``s_axil_rresp[1:0]`` and ``s_axil_rdata[31:16]``,
 are spread over their regions; the other pins of the read side lie within
-x 120.288 to 124.152. The 900 MHz grade's abstract (run F30) places every
+x 120.288 to 124.152. The 900 MHz grade's abstract (run F36) places every
 pin at the same spot. The coded input enters above the context RAM, and ``clk`` lies
 within 1 um of the core's centre line (x 103.248). The write side of the
 control port lies west of the test and reset pins and the read side east of
@@ -72,7 +73,7 @@ the scan pins. The abstract marks ``clk`` and ``scan_clk`` as signal pins
 
 ``clk`` comes from the SoC PLL branch to the south pin. The divider, two flops
 clocked by ``clk``, sits beside the pin and makes clk_h (clk / 2, 400 MHz) and
-clk_q (clk / 4, 200 MHz), each with 50% duty. In run F29, ``clk`` reaches the
+clk_q (clk / 4, 200 MHz), each with 50% duty. In run F35, ``clk`` reaches the
 divider flops 25.2 ps after the pin at SS and 15.2 ps after it at FF. No
 divided clock leaves the block. The fetch DMA, the fabric and the display
 engine divide the same branch in dividers of their own, which the
@@ -126,32 +127,32 @@ and the block resumes where it stopped.
 
 The insertion delays from the clock pin are listed in the following table,
 as the project's clock report measured them on the routed layout and
-parasitics of run F29. Minimum and maximum are taken over the sinks of each
+parasitics of run F35. Minimum and maximum are taken over the sinks of each
 tree, with the nine macro clock pins counted in clk_h. In mode shift
 ``scan_clk`` drives all three trees.
 
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
 ===== ======== ====== ====== ====== ====== ====== ======= =======
-func  clk      350    293.1  321.3  184.3  210.4  28.2    26.1
-func  clk_h    420    297.6  354.7  184.3  229.8  57.1    45.4
-func  clk_q    420    308.5  347.6  195.2  232.3  39.1    37.1
-shift clk      \-     307.0  335.2  190.4  216.5  28.2    26.1
-shift clk_h    \-     305.3  362.5  187.9  233.4  57.1    45.4
-shift clk_q    \-     315.7  354.8  198.0  235.2  39.1    37.1
+func  clk      350    293.2  322.3  183.9  213.2  29.0    29.3
+func  clk_h    420    297.3  352.9  184.1  227.4  55.6    43.3
+func  clk_q    420    308.2  348.3  195.0  232.1  40.0    37.1
+shift clk      \-     307.0  336.1  189.9  219.2  29.0    29.3
+shift clk_h    \-     305.0  360.5  187.7  231.0  55.6    43.3
+shift clk_q    \-     315.3  355.3  197.8  234.9  40.0    37.1
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 
 All values are in ps. The skew limit is 80 ps in every tree. The macro
 clock pins lie 14 to 35 ps ahead of the mean register arrival of clk_h at
-SS and 14 to 26 ps ahead at FF, as the clock tree plan intends (the block
+SS and 13 to 26 ps ahead at FF, as the clock tree plan intends (the block
 specification, section 12). A pin that the tree stage's estimate puts more
 than 40 ps ahead gets BUFx2 SLVT delay cells ahead of its clock buffer
-until it lies within 40 ps. In run F29 five row buffer macros have one cell
+until it lies within 40 ps. In run F35 five row buffer macros have one cell
 each (``u_rowbuf_b0_l2``, ``u_rowbuf_b0_l3``, ``u_rowbuf_b1_l1``,
 ``u_rowbuf_b1_l2`` and ``u_rowbuf_b1_l3``), and their pins are the ones 14
-to 18 ps ahead at SS. At TT in mode func the trees reach 246.7 ps (clk),
-271.7 ps (clk_h) and 268.5 ps (clk_q), with skews of 22.5, 48.5 and
-34.4 ps, and in mode shift 255.9, 278.3 and 274.4 ps. The neighbours' trees
+to 18 ps ahead at SS. At TT in mode func the trees reach 249.2 ps (clk),
+269.7 ps (clk_h) and 268.2 ps (clk_q), with skews of 26.3, 46.7 and
+34.3 ps, and in mode shift 258.3, 276.2 and 274.0 ps. The neighbours' trees
 must match these latencies within the skew that their port budgets leave.
 
 2.4 Test mode
@@ -234,8 +235,8 @@ tester drives and strobes every functional pin against ``scan_clk`` with the
 2.00 ns budget of the scan ports. The constraints drive every input from a
 BUFx4_ASAP7_75t_R and load every output with 10 fF. In the hand-off
 constraints each port delay names as its reference the clock pin of the
-register nearest its clock's mean arrival. The sign-off of run F29 found the
-port registers within 20.7 ps of that mean in mode func and within 24.7 ps
+register nearest its clock's mean arrival. The sign-off of run F35 found the
+port registers within 20.7 ps of that mean in mode func and within 23.1 ps
 in mode shift.
 
 5. Hand-off timing models
@@ -270,7 +271,7 @@ serves setup and the FF model hold.
 ``make model-check-SS`` and ``make model-check-FF`` put each model into a
 wrapper with the budgets of section 4 and these multicycle paths, and
 compare every port's worst setup and hold slack with the routed block's. On
-run F29's layout all 339 ports with arcs agreed within 2 ps, or erred on the
+run F35's layout all 339 ports with arcs agreed within 2 ps, or erred on the
 pessimistic side, at both corners. In this view the budgets count from the clk edge at the block's pin, so the hold
 slack of an input is negative by about the block's insertion delay. The
 top's own tree, balanced to the insertion delays of section 2.3, supplies
@@ -283,30 +284,30 @@ The routed block must keep 10 ps of hold slack over the 8 ps hold
 uncertainty in both modes and at every corner (the block specification,
 section 12), and sign-off fails below it. The worst hold slack of each grade
 and mode lies at FF. It is listed in the following table for the builds of
-the current RTL (runs F29 and F30), release 1.2 (runs F21 and F22) and
+the current RTL (runs F35 and F36), release 1.2 (runs F21 and F22) and
 release 1.1 (runs F10 and F14), with the room that the current builds leave
 above the margin.
 
 ======== ====== ============ ============ ============ =============
-Grade    Mode   Release 1.1  Release 1.2  F29, F30     Above 10 ps
+Grade    Mode   Release 1.1  Release 1.2  F35, F36     Above 10 ps
 ======== ====== ============ ============ ============ =============
-800 MHz  func   +18.1 ps     +12.2 ps     +11.2 ps     1.2 ps
-800 MHz  shift  +17.4 ps     +11.8 ps     +11.5 ps     1.5 ps
-900 MHz  func   +14.1 ps     +11.7 ps     +11.5 ps     1.5 ps
-900 MHz  shift  +14.1 ps     +11.3 ps     +9.7 ps      -0.3 ps
+800 MHz  func   +18.1 ps     +12.2 ps     +11.6 ps     1.6 ps
+800 MHz  shift  +17.4 ps     +11.8 ps     +11.6 ps     1.6 ps
+900 MHz  func   +14.1 ps     +11.7 ps     +11.4 ps     1.4 ps
+900 MHz  shift  +14.1 ps     +11.3 ps     +11.4 ps     1.4 ps
 ======== ====== ============ ============ ============ =============
 
 Since release 1.2 hold is repaired to smaller margins and with far fewer
-buffers (the block specification, section 15). Run F29 therefore leaves a
-top only 1.2 to 1.5 ps of hold slack above the margin, against 4.1 to
-8.1 ps in release 1.1. Run F30 leaves 1.5 ps in mode func, but in mode
-shift its worst hold path, from ``s_axil_wdata[8]`` to the control register
-``u_regs.height_reg[8]``, lies 0.3 ps below the margin. The sign-off of its
-final database (run S58) therefore fails, and the 900 MHz grade is not
-signed off (section 11). The worst paths of run F29 in mode shift and of
-run F30 in mode func end at a write data pin of a row buffer macro, so
-those two figures are estimates (section 9). At SS the worst hold slack is
-+28.3 ps in run F29 and +34.0 ps in run F30, both in mode shift.
+buffers (the block specification, section 15). Runs F35 and F36 therefore
+leave a top only 1.4 to 1.6 ps of hold slack above the margin, against 4.1
+to 8.1 ps in release 1.1. In both the worst path at FF is the same in both
+modes and ends at a write data pin (``wd_in``) of a row buffer macro, so
+those figures are estimates (section 9): in run F35 from
+``u_rowbuf.write_tile[484]`` to ``u_rowbuf_b1_l3``, in run F36 from
+``u_rowbuf.write_tile[372]`` to ``u_rowbuf_b1_l2``. The worst paths that
+touch no macro lie at +11.6 ps (F35, mode func) and +11.8 ps (F36, mode
+shift). At SS the worst hold slack is +27.8 ps in run F35 and +33.9 ps in
+run F36, both in mode shift.
 
 The margin covers flat timing at the top, which extracts the block's wires
 again and drives its ports from the top's own cells. A top whose wire delays
@@ -337,7 +338,7 @@ M9       1.6        40        chip grid, block supply pins
 
 The supply pins are the vertical M9 straps listed in the following table,
 each 1.600 um wide and running from y 2.151 to 160.929 um, as the abstract
-of run F29 gives them. The VDD and VSS straps stand 20 um apart.
+of run F35 gives them. The VDD and VSS straps stand 20 um apart.
 
 ====== ======= ===================================================
 Net    Straps  Left edge x (um)
@@ -353,10 +354,10 @@ each rail, with the supplies held ideal there. The power comes from the
 testbench's sustained workload at the typical corner (0.70 V), with glitch
 power left out. Each 256x128 macro is taken as active at 1.5 mW and the
 256x32 macro at 0.4 mW, added to what their Liberty views give. The results
-of run F29 are listed in the following table.
+of run F35 are listed in the following table.
 
 =================================== ================== ===========
-Figure                              Run F29            Limit
+Figure                              Run F35            Limit
 =================================== ================== ===========
 Power, sustained workload           29.1 mW            \-
 Macros' part of it (estimate)       23.3 mW            \-
@@ -397,13 +398,13 @@ libraries, because with both corners loaded every model gets the slow
 corner's clock-to-output delays. ASAP7 has one set of extraction rules, so
 the two SPEF files are the same. The GDS places the nine macros as
 references to cells that it does not define, because the kit's SRAM macros
-are abstracts with no layout. The DRC and LVS of run F29 took them as their
+are abstracts with no layout. The DRC and LVS of run F35 took them as their
 LEF pins. The abstract obstructs every layer from M1 to M9 over the die.
 
 The SDC of mode func does not time hold at the scan input (SI) of any scan
 flop. In mode func ``scan_en`` is held at 0, so every scan flop stores D and
 a value at SI is never stored (the block specification, section 15.2). Setup
-at SI stays timed. In the written files of runs F29 and F30 this cut and the
+at SI stays timed. In the written files of runs F35 and F36 this cut and the
 hold cut at the ``scan_out`` ports form one command, which begins with the
 following lines.
 
@@ -435,11 +436,10 @@ an estimate. The following figures rest on these models and are estimates.
 * The static IR drop of 1.64% on VDD and 0.70% on VSS, which that power
   feeds.
 
-In runs F29 and F30 the worst setup path (+139.6 ps and +55.2 ps at SS, an
-engine's bit-plane loop) touches no macro. Of the worst hold paths at FF
-(section 6), those of run F29 in mode shift and of run F30 in mode func end
-at a write data pin (``wd_in``) of a row buffer macro, and the other two
-touch no macro.
+In runs F35 and F36 the worst setup path (+135.1 ps and +51.6 ps at SS, an
+engine's bit-plane loop) touches no macro. The worst hold paths at FF of
+both runs, in both modes (section 6), end at a write data pin (``wd_in``)
+of a row buffer macro.
 
 10. The 900 MHz grade
 =====================
@@ -449,51 +449,52 @@ resets, power grid, hold margin and multicycle paths, at the clocks of the
 block specification, section 14 (clk 1.111 ns, clk_h 2.222 ns, clk_q
 4.444 ns). ``make handoff GRADE=900`` writes its views into
 ``build/handoff_900/`` under the names of section 8. The grade's figures
-come from run F30, its build of commit d275c95 by ``make signoff`` in a
+come from run F36, its build of commit 75d8216 by ``make signoff`` in a
 clean clone, and from the sign-off of that build's final database (run
-S58), unless another run is named. Its insertion delays are listed in the
+S65), unless another run is named. Its insertion delays are listed in the
 following table, as the project's clock report measured them on the routed
-layout and parasitics of run F30, in the form of section 2.3.
+layout and parasitics of run F36, in the form of section 2.3.
 
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 Mode  Tree     Limit  SS min SS max FF min FF max Skew SS Skew FF
 ===== ======== ====== ====== ====== ====== ====== ======= =======
-func  clk      350    290.8  323.9  183.7  218.0  33.2    34.3
-func  clk_h    420    301.3  354.8  184.9  237.3  53.5    52.4
-func  clk_q    420    288.9  321.9  182.7  221.8  33.1    39.1
-shift clk      \-     304.0  337.2  189.4  223.7  33.2    34.3
-shift clk_h    \-     330.6  384.1  201.5  253.9  53.5    52.4
-shift clk_q    \-     318.7  351.8  199.0  238.1  33.1    39.1
+func  clk      350    290.0  324.4  182.9  218.3  34.4    35.3
+func  clk_h    420    301.5  356.0  185.0  238.8  54.5    53.7
+func  clk_q    420    290.6  324.6  183.6  223.7  34.0    40.1
+shift clk      \-     304.8  339.2  189.4  224.7  34.4    35.3
+shift clk_h    \-     332.9  387.4  202.6  256.3  54.5    53.7
+shift clk_q    \-     321.0  355.0  200.2  240.3  34.0    40.1
 ===== ======== ====== ====== ====== ====== ====== ======= =======
 
-The clk_h skew, macro pins counted, is 53.5 ps at SS in both modes, and
+The clk_h skew, macro pins counted, is 54.5 ps at SS in both modes, and
 every skew is within the 80 ps limit of the block specification, section 12.
 Each of the nine macro clock pins has one delay cell ahead of its clock
 buffer (section 2.3). The pins lie 19 to 29 ps ahead of the mean register
-arrival of clk_h at SS and 19 to 26 ps ahead at FF, and the latest clk_h
-register, ``u_in_skid.main_data[104]``, 24.4 ps behind it at SS. At TT in
-mode func the trees reach 253.8 ps (clk), 276.2 ps (clk_h) and 254.7 ps
-(clk_q). The worst hold slack of run F30, in mode shift at FF, lies 0.3 ps
-below the margin, so the grade is not signed off (section 6). Both timing
-models of the grade agreed with its routed block within 2 ps, or erred on
-the pessimistic side, at all 339 ports.
+arrival of clk_h at SS and 18 to 26 ps ahead at FF, and the latest clk_h
+register, ``u_in_skid.spare_data[62]``, 25.6 ps behind it at SS. At TT in
+mode func the trees reach 254.2 ps (clk), 277.5 ps (clk_h) and 256.9 ps
+(clk_q). The hold slack of run F36 keeps the margin (section 6), but one
+pin, ``_55789_/B``, slews 0.3229 ns at SS against the 0.32 ns limit, so
+the grade's sign-off fails and its build is no release (section 11). Both
+timing models of the grade agreed with its routed block within 2 ps, or
+erred on the pessimistic side, at all 339 ports.
 
 11. Open items
 ==============
 
 The following points concern integration and are open.
 
-* The figures of this document come from runs F29 and F30, the builds of
-  the current RTL, which no release holds yet. The 800 MHz grade (F29)
-  meets every target. The 900 MHz grade (F30) misses the hold margin in
-  mode shift by 0.3 ps, so its sign-off fails (section 6). Release 1.2
-  (runs F21 and F22) is the last release of both grades. Its views have
-  the same ports, outline, grid and budgets, but the pin placer put some
-  pins elsewhere along their regions than the spans of section 1, which
-  are those of F29 and F30.
+* The figures of this document come from runs F35 and F36, the builds of
+  release 1.3's commit. The 800 MHz grade (F35) meets every target and is
+  release 1.3. The 900 MHz grade (F36) fails sign-off on the signal slew
+  at one pin (section 10), so its last release stays 1.2 (run F22), which
+  has the status faults below. Release 1.2's views have the same ports,
+  outline, grid and budgets, but the pin placer put some pins elsewhere
+  along their regions than the spans of section 1, which are those of F35
+  and F36.
 * The views with the arcs of section 5 have been compared with the routed
   block only, by the model check of section 5.
-* Release 1.2 has two faults of the status registers, which commit dfc3bdc
+* Release 1.2 has two faults of the status registers, which release 1.3
   mends (the interface specification, section 6). SURFACES can miss a
   surface whose last beat is taken as a reset of clk or clk_q alone begins,
   and STATUS.BUSY can read 0 for one clk_h cycle while a tile is in flight.

@@ -957,14 +957,12 @@ item.
 ------------
 
 This section was first carried out in release 1.2 (runs F21 and F22,
-record F19, built again by runs F23 and F24). The builds of the current RTL
-(runs F27 and F28, record F27) carry all of it. Their hold buffers are
-1,229 in the 800 MHz grade and 1,736 in the 900 MHz grade, against 9,594
-and 9,868 in release 1.1, and their placed cells 42,076 and 42,661, against
+record F19, built again by runs F23 and F24). The builds of release 1.3's
+commit (runs F35 and F36, record F35) carry all of it. Their hold buffers
+are 1,396 in the 800 MHz grade and 2,097 in the 900 MHz grade, against 9,594
+and 9,868 in release 1.1, and their placed cells 42,225 and 43,030, against
 50,571 and 50,977. In the 800 MHz grade 4,822 of the 4,993 scan hops lie
 within one clock leaf, against 2,519 in release 1.1. Both grades keep every
-hold target. The worst hold is +12.3 ps and +12.1 ps, in mode shift at FF,
-so the block leaves a top 2.1 to 2.3 ps above the 10 ps margin, against 4
-to 7 ps in release 1.1. The 900 MHz grade's build misses the clk_h skew
-target of section 12 (82.7 ps at SS), which the hold repair does not set.
-The planned size of section 10 is corrected to the measured figure.
+hold target. The worst hold is +11.6 ps (800 MHz) and +11.4 ps (900 MHz)
+at FF in both modes, so the block leaves a top 1.4 to 1.6 ps above the
+10 ps margin, against 4 to 7 ps in release 1.1. The planned size of section 10 is corrected to the measured figure.
