@@ -144,7 +144,31 @@ to ``u_recon.hold_magnitude[360]`` and touches no macro. The worst setup
 path, +135.1 ps at SS, ends in engine 3's bit-plane loop
 (``g_engine[3].u_engine.magnitude[122]``).
 
-4. Release and open items
+4. Probe of the slew miss
+=========================
+
+A probe on F36's final database (run D7), in one OpenROAD session with the SS
+libraries read first (the flow's ``SLOW_LIB_FILES``), the hand-off SDC of
+mode func and the final parasitics, read the pin's slew and then put the
+two-drive flavour in place of the driver, with no wire changed:
+
+.. code-block:: tcl
+
+   read_db build/flow_900/results/asap7/ofmt/g900/6_final.odb
+   read_sdc build/handoff_900/ofmt_func.sdc
+   set_propagated_clock [all_clocks]
+   read_spef build/flow_900/results/asap7/ofmt/g900/6_final.spef
+   get_property [get_pins _55789_/B] slew_max
+   replace_cell _55788_ OR5x2_ASAP7_75t_SL
+   get_property [get_pins _55789_/B] slew_max
+
+The slew at ``_55789_/B`` was 322.9 ps before and 190.9 ps after (the
+driver's output 308.8 ps before). The driver's own B input slews 281.7 ps,
+under the limit but near it. The cell is 0.054 um wider, so a repair of
+this kind needs legal placement and routing of its nets, which the probe
+did not do. No change of the flow was made.
+
+5. Release and open items
 =========================
 
 Release 1.3 is commit 75d8216 in the 800 MHz grade: run F35, signed off by

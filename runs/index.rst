@@ -87,6 +87,9 @@ F34     3cc413a  800 MHz, from      \-       \-     \-     \-         \-    \-  
 F35     75d8216  GDS, make signoff  +135     0      +11.6  0          0     5,493      42,225
 F36     75d8216  GDS, make signoff, +52      0      +11.4  0          0     5,556      43,030
                  900 MHz
+D7      75d8216  slew probe on      \-       \-     \-     \-         \-    \-         \-
+                 F36's final
+                 database
 ======= ======== ================== ======== ====== ====== ========== ===== ========== ========
 
 Runs D1 to D4 judged the hold repair of release 1.2 up to global routing
@@ -108,7 +111,8 @@ empty build folders (record F29). F31 to F34 are stage restarts on copies
 of F29's and F30's builds after the clock leaf stage, with the trim stage
 and the routed hold stage's new reading of the port budgets (record F31). F35
 and F36 built both grades of commit 75d8216 from empty build folders
-(record F35); F35 is release 1.3 of the 800 MHz grade.
+(record F35); F35 is release 1.3 of the 800 MHz grade. D7 probed F36's
+slew miss with a larger driver and no wire changed (record F35, section 4).
 
 2. Sign-off runs
 ================
