@@ -179,11 +179,11 @@ noted.
   and no later stage checks signal slew, although the routed hold stage
   routes the whole layout afresh. The same driver was reported in run F30,
   whose route happened to bring it under the limit. A probe on F36's
-  final database (run D7) gave 190.9 ps at the pin with OR5x2 SLVT in place of the
-  driver, with no wire changed (record F35, section 4). The next work is a
-  slew repair that upsizes such drivers and that the later stages keep,
-  with a slew check after the routed hold stage, then `make signoff` of
-  both grades in clean clones and `--release` on both builds.
+  final database (run D7) gave 190.9 ps at the pin with OR5x2 SLVT in
+  place of the driver, with no wire changed (record F35, section 4). The
+  next work is a slew repair that upsizes such drivers and that the later
+  stages keep, with a slew check after the routed hold stage, then `make
+  signoff` of both grades in clean clones and `--release` on both builds.
 - Hold room above the 10 ps margin is 1.6 ps in the 800 MHz grade (F35) and
   1.4 ps in the 900 MHz grade (F36), at FF in both modes; the worst path of
   each ends at a row buffer macro's write data pin, an estimate.
